@@ -1,0 +1,39 @@
+# TMOB scan shift mode, in ps and fF
+
+# Clocks
+# The tester drives one scan clock into both clock ports during shift.
+create_clock -name scan_clk -period 10000 [get_ports {clk aclk}]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Shift holds scan_en high, which selects the scan input of every flop and keeps the
+# SRAM chip enables off.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their delays take 10% each way and their
+# setup and hold checks grow by 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
+
+# Port budgets, every port against the scan clock
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_outside -max 1176 $data_inputs
+set_input_delay {*}$scan_outside -min 0 $data_inputs
+set_output_delay {*}$scan_outside -max 1176 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]
