@@ -552,7 +552,8 @@ Spill
 - the core is out of reset,
 - CTRL.SPILL_EN is 1,
 - no spill is in P1 in cycle *n*, that is, none was taken in cycle *n* − 1,
-- cycle *n* is not a seed switch cycle (see Hash seed writes),
+- the port is not held for a seed switch (see Hash seed writes against live
+  signatures),
 - no commit taken before cycle *n* is still active in *n*, or one is and in
   cycle *n* − 1 the drain port had ``l2_drain_valid`` high and
   ``l2_drain_ready`` low.
@@ -589,14 +590,16 @@ valid and owner flops, and picks one outcome for a spill of thread T:
      - Otherwise (the set is full).
      - Dropped. ``l2_overflow[T]`` is set and OVERFLOW_DROPS counts it.
 
-A written spill (rule 2 or 4) also sets its four signature bits. The valid bit,
-the owner and the signature bits change at the end of P2, and
-``l2_overflow[T]`` is high at the port from *p* + 3. A dropped spill still
-completed its handshake, and the L2 sees nothing of it but ``l2_overflow``.
+A written spill (rule 2 or 4) sets its four signature bits at the end of P2,
+and its valid and owner bits by the end of *p* + 3, in time for every snoop
+that must find the line (see Snoop) and for the next spill to the same set. A
+dropped spill sets ``l2_overflow[T]``, which is high at the port from *p* + 3.
+It still completed its handshake, and the L2 sees nothing of it but
+``l2_overflow``.
 
-A spill of thread T taken while T's commit is active (see Commit and drain,
-from the cycle after the commit handshake to the done pulse) is dropped in P2
-and counted in PROTOCOL_ERRORS. It does not set ``l2_overflow``.
+A spill of thread T taken while T's commit is active, from the cycle after the
+commit handshake to the cycle before the done pulse (see Commit and drain), is
+dropped and counted in PROTOCOL_ERRORS. It does not set ``l2_overflow``.
 
 Snoop
 ~~~~~
@@ -641,10 +644,10 @@ cycle. For each thread *t*, with ``sig_hit[t]`` the signature result (forced to
 From this rule follow the guarantees that verification checks:
 
 - No false clear. A line that a spill of thread *t* writes (rule 2 or 4) is
-  present for every snoop taken from the cycle its spill was taken until the cycle in which the L2 takes it on the
-  drain port (a snoop whose S3 falls in that cycle still answers conflict), or
-  until an abort of *t* removes it (see Abort). Such a snoop answers
-  ``snoop_rsp_conflict[t]`` = 1.
+  present for every snoop taken from the cycle its spill was taken until the
+  cycle in which the L2 takes it on the drain port (a snoop whose S3 falls in
+  that cycle still answers conflict), or until an abort of *t* removes it (see
+  Abort). Such a snoop answers ``snoop_rsp_conflict[t]`` = 1.
 - No conflict without cause. ``snoop_rsp_conflict[t]`` = 1 only with a
   signature hit of *t* as of S2, or with an in-flight spill as above.
 - With no spill taken in *c* or *c* + 1 and no commit active in *c* + 2, the
@@ -659,16 +662,17 @@ Commit and drain
 ~~~~~~~~~~~~~~~~
 
 ``l2_commit_ready`` is high when the core is out of reset and no commit is
-active. A commit of thread T taken in cycle *c* is active from *c* to its done
-pulse in cycle *d*, both included. ``l2_commit_ready`` is low from *c* + 1 to
-*d* and high again in *d* + 1. STATUS.COMMIT_ACTIVE reads 1 from *c* + 1 to
-*d*. Commits of the two threads are taken one at a time.
+active. A commit of thread T taken in cycle *c* is active from *c* to the cycle
+before its done pulse, which comes in cycle *d*. ``l2_commit_ready`` is low
+from *c* + 1 to *d* − 1 and high again in *d*, so the next commit can be taken
+in the cycle of the done pulse. STATUS.COMMIT_ACTIVE reads 1 from *c* + 1 to
+*d* − 1. Commits of the two threads are taken one at a time.
 
-The commit starts its drain (D0) in cycle *s*, the first cycle after *c* in
-which no spill of T taken in *c* or earlier is in P0 to P2. With no spill of T
-taken in *c* − 1 or *c*, *s* = *c* + 1. A spill of T taken in *c* gives *s* = *c* + 3, and one taken in
-*c* − 1 gives *s* = *c* + 2. Such a spill belongs to the commit and is drained
-if it was written. The commit then ends in one of three ways:
+The commit starts its drain (D0) in cycle *s*, once no spill of T taken in *c*
+or earlier is in P0 to P2, and at most six cycles after *c*. Such a spill
+belongs to the commit and is drained if it was written. The block may take a
+cycle or two more than the spills need, to bring its search summaries up to
+date. The commit then ends in one of three ways:
 
 .. list-table::
    :header-rows: 1
@@ -697,12 +701,13 @@ the last line in cycle *h*, T's signature clears at the end of *h*, and
 ``l2_commit_done`` pulses in *d* = *h* + 1 with ``l2_commit_fail`` = 0 and
 ``l2_done_thread`` = T.
 
-The drain runs at one line a cycle. The line found in D0 in cycle *s* + *i*
-is read in D1, registered in D2, corrected in D3, and offered from the output
-buffer in D4, cycle *s* + *i* + 4, when the L2 keeps ``l2_drain_ready`` high.
-This pipeline timing is the design's intent. At the ports, verification checks
-the order, the payload, the done pulse in *h* + 1 and the throughput bound. For a full 512-line commit with ``l2_drain_ready`` always
-high, *h* − *c* + 1 is at most 530 (printed as ``FIGURE drain_cycles``).
+The drain runs at one line a cycle. A line found in D0 is read in D1,
+registered in D2, corrected in D3, and offered from the output buffer in D4,
+four cycles after D0 when the L2 keeps ``l2_drain_ready`` high. This pipeline
+timing is the design's intent. At the ports, verification checks the order,
+the payload, the done pulse in *h* + 1 and the throughput bound. For a full
+512-line commit with ``l2_drain_ready`` always high, *h* − *c* + 1 is at most
+530 (printed as ``FIGURE drain_cycles``).
 
 Snoops never delay the drain. During a commit the spill port opens only as
 given under Spill, so that the L2 can spill a line of the other thread while it
@@ -714,8 +719,8 @@ Abort
 
 An abort of thread T is sampled in cycle *a* and is always taken.
 
-- If T's commit is active in *a*, including its handshake cycle, the abort is
-  ignored and PROTOCOL_ERRORS counts it in *a* + 1.
+- If T's commit is active in *a*, from its handshake cycle to the cycle before
+  its done pulse, the abort is ignored and counted in PROTOCOL_ERRORS.
 - Otherwise T's valid bits, its signature and ``l2_overflow[T]`` clear at the
   end of *a* + 1, and ``l2_overflow[T]`` is low at the port from *a* + 2.
   Snoops taken in *a* − 1 or later no longer see T's lines as present.
@@ -733,42 +738,47 @@ and it clears only on an abort of T or a failed commit of T.
 Register access
 ~~~~~~~~~~~~~~~
 
-The slave takes one write and one read at a time.
+The slave takes one write and one read at a time, and each takes one aclk cycle
+to decode before it responds. Below, W is the aclk edge that ends the cycle of a
+handshake.
 
 - Write. The slave raises ``axi_awready`` and ``axi_wready`` together, for one
   aclk cycle, in the aclk cycle after one in which it saw ``axi_awvalid`` and
-  ``axi_wvalid`` both high while no write response was owed. The address and
-  data handshakes therefore complete in the same aclk cycle. ``axi_bvalid``
-  rises in the next aclk cycle and stays high until ``axi_bready``.
-- Read. ``axi_arready`` is high while no read response is owed. The read
-  returns the value that the register holds in the last clk cycle of the
-  handshake's aclk cycle. ``axi_rvalid`` rises in the next aclk cycle and stays
-  high until ``axi_rready``.
-- Effect. Let W be the aclk edge that ends a write's handshake cycle. The
-  register holds the new value from clk cycle W + 1. A read whose handshake is
-  in the same aclk cycle as the write returns the old value, and a read in any
-  later aclk cycle returns the new one.
-- CTRL. ``l2_spill_ready`` follows a new SPILL_EN from cycle W + 2. A spill
-  taken earlier proceeds. A new SIG_FILTER_EN applies to snoops whose S2 is in
-  W + 1 or later, that is, snoops taken in W − 1 or later.
+  ``axi_wvalid`` both high while no write was in progress. The address and data
+  handshakes therefore complete in the same aclk cycle. ``axi_bvalid`` rises at
+  edge W + 2 and stays high until ``axi_bready``.
+- Read. ``axi_arready`` is high while no read is in progress. The read returns
+  the value that the register holds in clk cycle W + 1. ``axi_rvalid`` rises at
+  edge W + 2 and stays high until ``axi_rready``.
+- Effect. A write is applied in clk cycle W + 2, and the register holds the new
+  value from clk cycle W + 3. A read whose handshake falls in the same aclk
+  cycle as the write therefore returns the old value, and a read in any later
+  aclk cycle returns the new one.
+- CTRL. ``l2_spill_ready`` follows a new SPILL_EN from cycle W + 4, and a spill
+  taken earlier proceeds. A new SIG_FILTER_EN applies to snoops whose S2 falls
+  in W + 3 or later, that is, snoops taken in W + 1 or later.
 
-Counters count each event in one clk cycle:
+Each counter event is counted in one clk cycle within a short window after the
+event that causes it. A clear applied in a cycle inside an event's window may
+or may not erase that event. Outside the window the rule under Counter clear
+against an event is exact.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Event
-     - Cycle in which it is counted
-   * - Spill outcome in P2 (overflow, tag corrected or uncorrectable, protocol
-       error of a spill)
-     - *p* + 2
-   * - Abort of a thread during its commit
-     - *a* + 1
+     - Window in which it is counted
+   * - Spill outcome (overflow, tag corrected or uncorrectable)
+     - *p* + 2 to *p* + 3
+   * - Spill of a thread during its own commit
+     - *p* + 1 to *p* + 3
+   * - Abort of a thread during its own commit
+     - *a* + 1 to *a* + 2
    * - Drain corrections and poisoned words or tags
-     - D3 of the line. That is one cycle before the line is first offered
-       when the output buffer is empty, and earlier when the L2 has held the
-       drain back.
+     - D3 of the line to two cycles after it. D3 is one cycle before the line
+       is first offered when the output buffer is empty, and earlier when the
+       L2 has held the drain back.
 
 Worked examples
 ---------------
@@ -799,9 +809,9 @@ Thread 0 spills LA 0x123_4567_89AB (set 0x1D) in cycle 10 and LA 0x1 (set
      - ``l2_spill_ready`` high. The second line is taken.
      - P2 of the first line. All ways are invalid, so rule 4 picks way 0,
        entry 116. Data bank 0 and check macro 0 are written at row 58, tag
-       macro 0 at row 0x1D. Valid[116], owner 0 and signature bits 101, 251,
-       16 and 122 of thread 0 are set at the end of the cycle. P0 of the
-       second line.
+       macro 0 at row 0x1D, and the entry is marked valid with owner 0.
+       Signature bits 101, 251, 16 and 122 of thread 0 are set at the end of
+       the cycle. P0 of the second line.
    * - 13
      - ``l2_spill_ready`` low.
      - P1 of the second line, set 0x01.
@@ -847,8 +857,8 @@ A snoop of LA 0x123_4567_89AB is taken in cycle 16.
 Commit drain example
 ~~~~~~~~~~~~~~~~~~~~
 
-Thread 0 commits in cycle 22. Its last spill was taken in cycle 12, so
-*s* = 23. Two snoops of LA 0x1 are taken in cycles 24 and 26.
+Thread 0 commits in cycle 22, and its drain starts in *s* = 24. Two snoops of
+LA 0x1 are taken in cycles 25 and 27.
 
 .. list-table::
    :header-rows: 1
@@ -863,40 +873,42 @@ Thread 0 commits in cycle 22. Its last spill was taken in cycle 12, so
      -
    * - 23
      - ``l2_commit_ready`` low until the done pulse.
-     - D0 finds entry 4, the lowest valid entry of thread 0.
+     - The drain waits one cycle for its search summaries.
    * - 24
+     -
+     - D0 finds entry 4, the lowest valid entry of thread 0.
+   * - 25
      - First snoop of LA 0x1 taken.
      - D1 reads entry 4 (bank 0 row 2, tag macro 0 row 1). D0 finds entry 116.
-   * - 25
+   * - 26
      -
      - D2 of entry 4, D1 of entry 116.
-   * - 26
-     - Second snoop of LA 0x1 taken.
-     - D3 corrects entry 4. First snoop in S2 hits thread 0, and the tags are
-       free, so they are read.
    * - 27
-     - ``l2_drain_valid`` high with LA 0x1, ``l2_drain_last`` = 0. The L2
-       takes it (*h* for entry 4).
-     - First snoop in S3. Entry 4 is still valid, so the result is 2'b01.
-       Valid[4] clears at the end of the cycle.
+     - Second snoop of LA 0x1 taken.
+     - D3 corrects entry 4. The first snoop is in S2 and hits thread 0. The
+       tags are free, so they are read.
    * - 28
-     - LA 0x123_4567_89AB with ``l2_drain_last`` = 1. The L2 takes it, so
-       *h* = 28.
-     - Second snoop in S2 hits thread 0, and the tags are free. Valid[116]
-       and the signature of thread 0 clear at the end of the cycle.
+     - ``l2_drain_valid`` high with LA 0x1 and ``l2_drain_last`` = 0. The L2
+       takes it (*h* for entry 4).
+     - The first snoop is in S3. Entry 4 is still valid, so the result is
+       2'b01. Valid[4] clears at the end of the cycle.
    * - 29
-     - ``l2_commit_done`` high, ``l2_commit_fail`` = 0, ``l2_done_thread`` = 0.
-       ``snoop_rsp_conflict`` = 2'b01 for the first snoop.
-     - Second snoop in S3. Valid[4] is clear, so the exact result is 2'b00.
+     - LA 0x123_4567_89AB with ``l2_drain_last`` = 1. The L2 takes it, so
+       *h* = 29.
+     - The second snoop is in S2 and hits thread 0, and the tags are free.
+       Valid[116] and the signature of thread 0 clear at the end of the
+       cycle.
    * - 30
-     - ``l2_commit_ready`` high.
-     -
-   * - 31
+     - ``l2_commit_done`` high, ``l2_commit_fail`` = 0, ``l2_done_thread`` = 0,
+       and ``l2_commit_ready`` high again. ``snoop_rsp_conflict`` = 2'b01 for
+       the first snoop.
+     - The second snoop is in S3. Valid[4] is clear, so the exact result is
+       2'b00.
+   * - 32
      - ``snoop_rsp_conflict`` = 2'b00 for the second snoop.
      -
 
-Here *h* − *c* + 1 = 7. For 512 lines with *s* = *c* + 1 the same pipeline
-gives 517.
+Here *h* − *c* + 1 = 8. For 512 lines the same pipeline gives 518.
 
 Where requests meet
 -------------------
@@ -904,9 +916,9 @@ Where requests meet
 Spill against spill on one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two spills are at least two cycles apart. The P2 write of the first ends before
-the P1 tag read of the second, and the second reads the valid flops in its own
-P2, so no bypass is needed.
+Two spills are at least two cycles apart. The P2 tag write of the first ends
+before the P1 tag read of the second, and the first's valid bit is set before
+the second reads the valid flops in its own P2, so the second sees the first.
 
 - Same thread. The second spill matches the first's way at *d* = 0 and
   overwrites it (rule 2). The drain sends the data of the later spill.
@@ -972,7 +984,7 @@ Commit or abort against a spill in flight
 - A spill of T taken before or in the cycle of T's commit handshake belongs to
   the commit. The drain starts only after its P2, so it is drained wherever its
   entry lies. If its P2 overflows, the commit fails.
-- A spill of T taken from *c* + 1 to *d* is a protocol error (see Spill).
+- A spill of T taken from *c* + 1 to *d* − 1 is a protocol error (see Spill).
 - A spill of the other thread taken in any of those cycles is handled as usual.
 - An abort of T in cycle *a* drops the spills of T in flight as given under
   Abort. A spill of T taken in *a* + 1 or later starts a new transaction and
@@ -987,13 +999,13 @@ Abort against a commit of the same thread
 
    * - Abort of T sampled in cycle *a*
      - Outcome
-   * - *a* from *c* to *d*, handshake cycle and done cycle included
+   * - *a* from *c* to *d* − 1, the handshake cycle included
      - Ignored and counted in PROTOCOL_ERRORS. The commit completes.
    * - *a* = *c* − 1
      - The abort clears T at the end of *c*, before the drain starts. The
        commit sends only a spill of T taken in *c*, if there is one, and
        otherwise ends with a done pulse without fail.
-   * - *a* ≤ *c* − 2 or *a* > *d*
+   * - *a* ≤ *c* − 2 or *a* ≥ *d*
      - Independent. The abort clears whatever T holds at that time.
 
 An abort of the other thread during a commit takes effect as usual.
@@ -1001,37 +1013,45 @@ An abort of the other thread during a commit takes effect as usual.
 Hash seed writes against live signatures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to SEED0 to SEED3 completes at once into the pending copy and sets
-STATUS.SEED_PENDING. The pending seeds replace the four active ones together at
-the end of the switch cycle *x*. With W the edge that ends the write's
-handshake, *x* is the first cycle from W + 2 on in which both signatures were
-empty in *x* − 1 and no spill was taken in *x* − 3 to *x* − 1.
-``l2_spill_ready`` is low in *x*, and SEED_PENDING reads 0 from *x* + 1.
-Hashes computed in *x* + 1 or later (spill P1 and snoop S1) use the new seeds,
-and earlier ones the old.
+A write to SEED0 to SEED3 is applied at once to the pending copy, in clk cycle
+W + 2, and sets STATUS.SEED_PENDING from W + 3. Its response does not wait for
+the seeds to take effect. The pending seeds replace the four active ones
+together at the end of a switch cycle *x*, in which both signatures are empty,
+no spill is in P0 to P2 and ``l2_spill_ready`` is low.
 
-While either signature holds a bit, the seeds stay pending, for as long as that
-takes. A spill in P0, P1 or P2 when the write arrives therefore finishes with
-the old seeds and is found by snoops with the old seeds until its thread
-commits or aborts. A further seed write while seeds are pending updates the
-pending copy. If it reaches the pending copy in the switch cycle itself, the
-switch takes the older values and SEED_PENDING stays set for the new write.
+- From the cycle after the first one in which seeds are pending and both
+  signatures are empty, the block holds ``l2_spill_ready`` low. It switches in the cycle after
+  the first one in which, in addition, no spill is taken or in P1 or P2, and
+  opens the port again in *x* + 1.
+- If a spill taken just before the port closed writes its signature bits, the
+  signatures are no longer empty. The port then opens again, and the seeds
+  stay pending.
+- While either signature holds a bit, the seeds stay pending, for as long as
+  that takes.
+- Spills taken before *x* use the old seeds and spills taken after *x* the new
+  ones. Snoops taken in *x* or later hash with the new seeds. SEED_PENDING
+  reads 0 from *x* + 1.
+- A spill in P0, P1 or P2 when the write arrives therefore finishes with the
+  old seeds, and snoops find it with the old seeds until its thread commits or
+  aborts.
+- A further seed write while seeds are pending updates the pending copy. If it
+  is applied in the switch cycle itself, the switch takes the older values and
+  SEED_PENDING stays set for the new write.
 
 AXI read and write of one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read whose handshake falls in the same aclk cycle as the write handshake to
 the same register returns the old value. The write takes effect once, from clk
-cycle W + 1.
+cycle W + 3.
 
 Counter clear against an event
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to a counter clears it in clk cycle W, and the counter reads 0 from
-W + 1. An event counted in cycle W is lost. Events counted from W + 1 on are
-kept. Because drain events are counted in D3, the outcome of a clear near a
-drained line with errors is fixed by D3 and not by the cycle in which the line
-appears at the port.
+A write to a counter is applied in clk cycle W + 2 and wins over an event
+counted in that cycle, so the counter reads 0 from W + 3. Events counted from
+W + 3 on are kept. Where the clear falls inside an event's counting window (see
+Register access), that event may or may not survive it.
 
 Resets
 ------
@@ -1050,52 +1070,47 @@ must stay low for at least two aclk cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 44 28 28
 
    * - Port
-     - Cycle R
-     - R + 1 to E − 1
+     - Cycles R to E − 1
      - From E
    * - ``l2_spill_ready``, ``l2_commit_ready``, ``snoop_req_ready``
-     - 0
      - 0
      - 1
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
      - 0
-     - 0
      - As under Register access
-   * - ``l2_drain_valid`` and payload, ``snoop_rsp_valid``,
-       ``l2_commit_done``, ``l2_commit_fail``, ``l2_overflow``
-     - As computed in R − 1
+   * - ``l2_drain_valid``, ``snoop_rsp_valid``, ``l2_commit_done``,
+       ``l2_commit_fail``, ``l2_overflow``
      - 0
      - 0 until new traffic
    * - ``axi_bvalid``, ``axi_rvalid``
      - A response already owed is delivered
-     - Same
      - As usual
    * - ``l2_abort_valid``
      - Ignored
-     - Ignored
      - Taken
 
-What the outputs show in cycle R is final. A drain line that the L2 takes in R
-counts as delivered, and a snoop response or done pulse in R is valid. The reset
-then clears, at the end of R, every valid bit (so every line), both signatures,
-``l2_overflow``, the spill, snoop and drain pipelines, the commit state, the
-counters, CTRL, the active and pending seeds and SEED_PENDING. Snoops taken in
-R − 4 to R − 1 get no response, and an active commit gives no done pulse. The
-SRAM contents stay, hidden by the valid bits.
+The reset ends every transfer at once. A drain line that was offered in R − 1
+and not taken is withdrawn, snoops taken in R − 5 to R − 1 get no response, and
+an active commit gives no done pulse. At the end of R the reset clears every
+valid bit (so every line), both signatures, ``l2_overflow``, the spill, snoop
+and drain pipelines, the commit state, the counters, CTRL, the active and
+pending seeds and SEED_PENDING. The SRAM contents stay, hidden by the valid
+bits.
 
-A write whose handshake ends at edge R or earlier still gets its response,
-and the reset then clears the register it wrote. A read whose handshake ends at
-R returns the value before the reset.
+A write whose handshake ends at R or earlier still gets its response, and the
+reset then clears the register it wrote. A read whose handshake ends at R − 2
+or earlier returns the value before the reset, and one that ends at R returns
+the reset value.
 
 In cycle E the block is empty, CTRL is 0x0000_0003 and no seed is pending, so
 ``l2_spill_ready``, ``l2_commit_ready`` and ``snoop_req_ready`` are high, and a
 spill, commit or snoop presented in E is taken in E. ``axi_arready`` is high in
 aclk cycle E. A write that was held valid through the reset can be taken in
-aclk cycle E, and one first presented in aclk cycle E is taken in aclk cycle
-E + 2.
+aclk cycle E, and one first presented in aclk cycle E is taken in the next aclk
+cycle.
 
 AXI reset
 ~~~~~~~~~
@@ -1104,15 +1119,15 @@ AXI reset
 edge that samples it low, and A' the first that samples it high again. It must
 stay low for at least one aclk cycle.
 
-- From aclk cycle A to aclk cycle A' − 2, ``axi_awready``, ``axi_wready``,
-  ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. A response that
-  was owed is dropped.
-- A write whose handshake ends at edge A still takes effect once, and its
-  response is dropped. A read whose handshake ends at A has no effect and its
-  response is dropped.
+- From edge A until edge A', ``axi_awready``, ``axi_wready``, ``axi_arready``,
+  ``axi_bvalid`` and ``axi_rvalid`` are low. A response that was owed is
+  dropped.
+- A write whose handshake ends at edge A or at the aclk edge before it has no
+  effect, and its response is dropped. Earlier writes have taken effect. A read
+  whose handshake ends at either edge is dropped.
 - Registers, counters, seeds and the rest of the block carry on. The L2 and
   snoop ports are unaffected.
 - From aclk cycle A', ``axi_arready`` is high, so a read presented in A' is
-  taken in A'. A write first presented in A' is taken in aclk cycle A' + 2.
+  taken in A'. A write first presented in A' is taken in the next aclk cycle.
 
 When both resets are asserted, each does its own part.
