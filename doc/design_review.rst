@@ -1,0 +1,153 @@
+Design review
+=============
+
+Before any design work the plan was checked against the specification by
+working concrete cases through it: ordinary traffic, limits, errors and mode
+changes, and the timing, area and power budgets. Each numbered row is a fault
+shown by a failing case, with the fix made to the plan and the test or run that
+covers it. The last two rows were examined and are not faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Thread 1 fills L2 set S, and thread 0 commits a line X that maps to S.
+       The L2 can only make room by spilling a thread 1 line, but the spill
+       port was closed for the whole drain, so the L2 holds
+       ``l2_drain_ready`` low forever.
+     - High
+     - During a commit the spill port is ready in a cycle after the L2 has
+       held the drain back. A spill of the committing thread in that window is
+       dropped and counted as a protocol error.
+     - ``test=deadlock``, case ``drain_held_for_other_spill``
+   * - 2
+     - A thread 0 spill and a thread 0 commit complete their handshakes in
+       cycle *c*. D0 starts at *c* + 1 above entry 10, and P2 writes entry 5
+       at *c* + 2, below the pointer. The line is never drained, the signature
+       clears, and snoops answer clear. With an abort in *c*, the spill
+       survives and is drained at the next commit.
+     - High
+     - D0 waits until no spill of the thread is in P0 to P2, including one
+       taken in the commit's own cycle. An abort drops every spill of its
+       thread in flight, including one taken in its own cycle.
+     - ``test=ordering``, cases ``spill_with_commit_below``,
+       ``spill_with_commit_above``, ``spill_with_abort_below``,
+       ``spill_with_abort_above``
+   * - 3
+     - The last spill of thread A meets a full set in P2 at *t* + 2, while its
+       commit was presented at *t* + 1 and is taken at *t* + 3. Overflow was
+       cleared at commit, and the L2's later abort is ignored because A is
+       draining, so A commits without the dropped line.
+     - High
+     - ``l2_overflow`` clears only on abort or on a failed commit. A commit of
+       a thread with overflow set ends at once with ``l2_commit_fail``, and its
+       lines are discarded as on abort.
+     - ``test=ordering``, cases ``overflow_then_commit_1``,
+       ``overflow_then_commit_2``, ``overflow_then_commit_3``
+   * - 4
+     - One bit of line X's stored tag flips. A snoop to X matches no way and
+       answers clear. A re-spill of X takes a free way, so X has two entries
+       and the drain sends the stale one after the new one. With two flipped
+       bits the drain cannot recover the address at all.
+     - High
+     - A stored codeword within one bit of the looked-up one matches. At two
+       bits S3 answers conflict, P2 drops the spill as an overflow and D3
+       sends the line poisoned. Both cases are counted.
+     - ``test=tag_errors``, cases ``tag_one_bit``, ``tag_two_bits``
+   * - 5
+     - Both signatures are empty and a seed write is waiting. Thread 0's first
+       spill is in P2 with bank indices from the old seeds, and the seeds
+       switch on the same edge. Every later snoop to the line hashes with the
+       new seeds, misses and answers clear. If the write waited on the bus
+       instead, back-to-back transactions could hang the AXI port.
+     - High
+     - Seeds take effect only in a cycle with both signatures empty and no
+       spill in P0 to P2, and spill acceptance is held for that cycle. The AXI
+       write completes at once into a pending register with a status bit.
+     - ``test=seeds``, cases ``seed_write_p0``, ``seed_write_p1``,
+       ``seed_write_p2``
+   * - 6
+     - The drain yields the tags to every snoop that hits a signature. A full
+       signature (each 256-bit bank about 86% set at 1,024 bits) gives a false
+       hit on about 56% of snoops. At one snoop a cycle the drain takes about
+       1,170 cycles, its rate depends on ``SIG_BITS``, and a remote core that
+       retries one line stops it outright.
+     - High
+     - Spills, then the drain, own the tags. A snoop that hits a signature
+       while the tags are taken answers conflict for the threads that hit,
+       without the exact check.
+     - ``test=drain_snoop``: a full 512-line commit with a snoop every cycle,
+       every response checked, drained within 530 cycles
+   * - 7
+     - A spill could start P1 only with no snoop in S1 or S2. With one snoop a
+       cycle, each spill waited four cycles and then closed the snoop port for
+       four more, so spills ran at one in eight cycles. The guard held
+       ``snoop_req_ready`` low until the spill's write, which never comes when
+       an abort drops the spill.
+     - Medium
+     - The guard is gone (finding 6). S3 also compares against every spill
+       whose signature bits were not yet set when S2 read the signatures.
+     - ``test=workload``, ``FIGURE spill_interval`` measured with a snoop
+       every cycle. ``test=ordering``, cases ``snoop_meets_spill_p1``,
+       ``snoop_meets_spill_p2``
+   * - 8
+     - ``rst_n`` is first sampled low on a clk edge between two aclk edges.
+       The clk logic is in reset at once, but the AXI ready outputs, launched
+       from aclk flops, fall only at the next aclk edge, so a write handshake
+       in between is accepted and lost.
+     - Medium
+     - ``rst_n`` is registered on aclk edges (``core_reset_q``), and that copy
+       resets the clk domain and gates the AXI ready outputs.
+     - ``test=core_reset``, cases ``reset_phase0``, ``reset_phase1``,
+       ``first_cycle_access``
+   * - 9
+     - The scan ports in ``func`` had 1,176 ps outside against the aclk edge
+       one clk period after launch. That left the last flop of a clk chain 0 ps
+       to reach ``scan_out`` before uncertainty and clock-to-Q, and about
+       −100 ps after them, before any clock insertion.
+     - High
+     - Scan ports are budgeted in ``shift`` against the scan clock. In
+       ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out``
+       take the 470 ps and 530 ps budget against clk, with chains that start
+       and end near the south edge.
+     - Sign-off timing checks ``sdc``, ``constrained`` and ``slack`` in
+       ``func`` and ``shift``, in the early run on the placed database and in
+       the full run
+   * - 10
+     - The typical-only SRAM model was derated by 10%, but the kit's own slow
+       to typical ratio for cells is 1.33 to 1.47. At 1.4 times typical
+       (305 ps clock to Q, 70 ps setup) and with the one-bit-tolerant compare,
+       P2 needs about 1,060 ps of 1,176, not 710.
+     - Medium
+     - SRAM paths are budgeted at 1.4 times typical, with the compare in P2
+       and S3. Figures that rest on the SRAM model are marked as estimates.
+     - The placed timing report recorded in runs/, in which every SRAM read
+       path keeps at least 80 ps of setup slack at the slow corner, and the
+       routed report after it
+   * - 11
+     - Two stacked 128x64 tag macros are 43.2 um high, against a 42 um row.
+     - Medium
+     - Row 4 is 44 um high, and the north band takes the rest of the outline.
+     - scripts/check_floorplan.tcl in CI (macro legality, orientation,
+       keep-outs) and the sign-off ``macros`` check
+   * - N1
+     - The snoop budget leaves 376 ps inside the block, which seemed to leave
+       no room for about 300 ps of clock insertion at the output flops.
+     - None
+     - Not a fault. Sign-off counts port budgets from the mean clock arrival
+       at the registers, so insertion cancels, and the port flops need only
+       stay within the port-skew window of 5% of the period.
+     - Sign-off ``clocks`` check
+   * - N2
+     - The kit gives M8 and M9 no resistance for the flow's own drop
+       analysis, which stops with PSM-0021.
+     - None
+     - Not a plan fault. Sign-off takes its own values, and the flow sets
+       ``set_layer_rc`` on M8 and M9 before its analysis runs.
+     - The flow's power-grid stage and the sign-off ``ir`` check
