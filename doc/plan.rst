@@ -210,6 +210,11 @@ Units
    * - ``tmob_axi_regs``
      - ``u_axi_regs``
      - AXI4-Lite slave on ``aclk``, registers and counters on ``clk``.
+   * - ``tmob_secded72_dec``, ``tmob_tag_enc``, ``tmob_tag_dec``,
+       ``tmob_tag_distance``
+     - inside the units
+     - Line corrector, tag encoder and corrector, and the one-bit-tolerant
+       codeword compare.
    * - ``tmob_sram_256x64``, ``tmob_sram_128x64``, ``tmob_clock_gate``
      - ``u_macro``, ``u_icg``
      - Wrappers around the kit's macros and the ICG cell.
