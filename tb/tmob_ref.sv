@@ -1,4 +1,4 @@
-// Reference model of the overflow buffer: entries, signatures, drain lines and registers
+// Reference model of the overflow buffer: entries, signatures, drained lines, registers and counters
 package tmob_ref_pkg;
   import tmob_tb_pkg::*;
 
@@ -7,9 +7,7 @@ package tmob_ref_pkg;
     SPILL_OVERWRITE,
     DROP_OTHER_THREAD,
     DROP_AMBIGUOUS,
-    DROP_FULL,
-    DROP_ABORT,
-    DROP_PROTOCOL
+    DROP_FULL
   } spill_outcome_e;
 
   // Counter slots in register order
@@ -32,17 +30,7 @@ package tmob_ref_pkg;
 
   localparam bit [31:0] CTRL_RESET = 32'h0000_0003;
   localparam bit [31:0] PARAMS_VALUE = {16'd512, 16'(SIG_BITS)};
-
-  typedef bit [31:0] seed_set_t[4];
-
-  function automatic seed_set_t reset_seeds();
-    seed_set_t seeds;
-    seeds[0] = 32'h9E37_79B9;
-    seeds[1] = 32'h7F4A_7C15;
-    seeds[2] = 32'h85EB_CA6B;
-    seeds[3] = 32'hC2B2_AE35;
-    return seeds;
-  endfunction
+  localparam bit [31:0] SEED_RESET[4] = '{32'h9E37_79B9, 32'h7F4A_7C15, 32'h85EB_CA6B, 32'hC2B2_AE35};
 
   typedef struct packed {
     bit [41:0]  line;
@@ -54,6 +42,28 @@ package tmob_ref_pkg;
     bit [1:0]   tag_status;
   } drain_line_t;
 
+  // A counter event is counted in one cycle of [first, last]; the bounds
+  // keep the low and high ends of what a register read may return.
+  typedef struct {
+    int      slot;
+    longint  low_amount;
+    longint  high_amount;
+    longint  first;
+    longint  last;
+    bit      high_done;
+    bit      cancelled;
+  } counter_event_t;
+
+  // Expected read: value under ~ignore, or a range for counters
+  typedef struct {
+    bit [1:0]        resp;
+    bit [31:0]       value;
+    bit [31:0]       ignore;
+    bit              is_range;
+    longint unsigned low;
+    longint unsigned high;
+  } reg_expect_t;
+
   class tmob_ref;
 
     // Entries (SRAM contents survive a reset, valid bits do not)
@@ -63,6 +73,7 @@ package tmob_ref_pkg;
     tag_word_t  tag_word[ENTRIES];
     bit [511:0] data[ENTRIES];
     bit [63:0]  check[ENTRIES];
+    longint     written_by[ENTRIES];
 
     // Signatures and flags
     bit [BANK_BITS-1:0] signature[2][4];
@@ -73,12 +84,13 @@ package tmob_ref_pkg;
     bit [31:0]  seed_register[4];
     bit [31:0]  seed_active[4];
     bit         seed_pending;
+    bit         seed_switch_open;
     bit         commit_active;
     bit         commit_thread;
 
-    // Counters as a range, so that an event the rules leave open can count or not
     longint unsigned counter_low[6];
     longint unsigned counter_high[6];
+    counter_event_t  counter_events[$];
 
     bit [15:0]  hash_row[4][42];
 
@@ -89,12 +101,12 @@ package tmob_ref_pkg;
         tag_word[e] = '0;
         data[e] = '0;
         check[e] = '0;
+        written_by[e] = -1;
       end
       reset();
     endfunction
 
     function void reset();
-      seed_set_t seeds;
       foreach (valid[e]) begin
         valid[e] = 0;
         owner[e] = 0;
@@ -104,18 +116,19 @@ package tmob_ref_pkg;
         overflow[t] = 0;
       end
       ctrl = CTRL_RESET;
-      seeds = reset_seeds();
       for (int b = 0; b < 4; b++) begin
-        seed_register[b] = seeds[b];
-        seed_active[b] = seeds[b];
+        seed_register[b] = SEED_RESET[b];
+        seed_active[b] = SEED_RESET[b];
       end
       seed_pending = 0;
+      seed_switch_open = 0;
       commit_active = 0;
       commit_thread = 0;
       foreach (counter_low[i]) begin
         counter_low[i] = 0;
         counter_high[i] = 0;
       end
+      counter_events.delete();
       build_hash_rows();
     endfunction
 
@@ -163,28 +176,72 @@ package tmob_ref_pkg;
       for (int b = 0; b < 4; b++)
         seed_active[b] = seed_register[b];
       seed_pending = 0;
+      seed_switch_open = 0;
       build_hash_rows();
     endfunction
 
+    // A seed write that meets an open switch window lets the older
+    // pending values take effect first, as the block does.
+    function void seed_write(int b, bit [31:0] value, bit [31:0] mask);
+      if (seed_pending && seed_switch_open)
+        apply_seeds();
+      seed_register[b] = (seed_register[b] & ~mask) | (value & mask);
+      seed_pending = 1;
+      seed_switch_open = 0;
+    endfunction
+
     // Counters
-    function void count(int slot, int amount);
-      counter_low[slot] += amount;
-      counter_high[slot] += amount;
-      if (counter_low[slot] > 64'hFFFF_FFFF)
-        counter_low[slot] = 64'hFFFF_FFFF;
-      if (counter_high[slot] > 64'hFFFF_FFFF)
-        counter_high[slot] = 64'hFFFF_FFFF;
+    function void count_window(int slot, longint low_amount, longint high_amount, longint first, longint last);
+      counter_event_t item;
+      if (high_amount == 0)
+        return;
+      item.slot = slot;
+      item.low_amount = low_amount;
+      item.high_amount = high_amount;
+      item.first = first;
+      item.last = last;
+      item.high_done = 0;
+      item.cancelled = 0;
+      counter_events.push_back(item);
     endfunction
 
-    function void count_maybe(int slot, int amount);
-      counter_high[slot] += amount;
-      if (counter_high[slot] > 64'hFFFF_FFFF)
-        counter_high[slot] = 64'hFFFF_FFFF;
+    // A clear in cycle k wins over events counted in k: events that
+    // may still be counted later stay in the high bound only.
+    function void clear_counter(int slot, longint cycle);
+      counter_low[slot] = 0;
+      counter_high[slot] = 0;
+      foreach (counter_events[i])
+        if (counter_events[i].slot == slot && counter_events[i].first <= cycle) begin
+          counter_events[i].high_done = 1;
+          counter_events[i].cancelled = 1;
+          if (counter_events[i].last > cycle)
+            counter_high[slot] += counter_events[i].high_amount;
+        end
     endfunction
 
-    // Spill placement, evaluated with the state at the start of P2
+    function void end_cycle(longint cycle);
+      counter_event_t kept[$];
+      foreach (counter_events[i]) begin
+        if (counter_events[i].first <= cycle && !counter_events[i].high_done) begin
+          counter_high[counter_events[i].slot] += counter_events[i].high_amount;
+          counter_events[i].high_done = 1;
+        end
+        if (counter_events[i].last <= cycle) begin
+          if (!counter_events[i].cancelled)
+            counter_low[counter_events[i].slot] += counter_events[i].low_amount;
+        end else begin
+          kept.push_back(counter_events[i]);
+        end
+      end
+      counter_events = kept;
+    endfunction
+
+    function longint unsigned saturated(longint unsigned value);
+      return value > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : value;
+    endfunction
+
+    // Spill placement, from the state at the start of P2
     function spill_outcome_e spill_decide(bit thread, line_t address, output int way, output int distance);
-      int index;
       int base;
       int away[4];
       base = int'(set_of(address)) * WAYS;
@@ -217,10 +274,11 @@ package tmob_ref_pkg;
       return DROP_FULL;
     endfunction
 
-    // Spill result, applied at the end of P2
+    // Spill result at the end of P2 (cycle), counted in P2 or the cycle after
     function void spill_apply(bit thread, line_t address, bit [511:0] line_data, bit [63:0] ecc,
                               spill_outcome_e outcome, int way, int distance,
-                              bit [63:0] tag_flip, bit [63:0] data_flip, bit [63:0] check_flip);
+                              bit [63:0] tag_flip, bit [63:0] data_flip, bit [63:0] check_flip,
+                              longint accepted, longint cycle);
       int entry;
       case (outcome)
         SPILL_NEW, SPILL_OVERWRITE: begin
@@ -231,28 +289,31 @@ package tmob_ref_pkg;
           tag_word[entry] = tag_codeword(address) ^ tag_flip[48:0];
           data[entry] = line_data ^ {8{data_flip}};
           check[entry] = ecc ^ check_flip;
+          written_by[entry] = accepted;
           signature_set(thread, address);
           if (outcome == SPILL_OVERWRITE && distance == 1)
-            count(TAG_CORRECTED, 1);
+            count_window(TAG_CORRECTED, 1, 1, cycle, cycle + 1);
         end
         DROP_OTHER_THREAD, DROP_FULL: begin
           overflow[thread] = 1;
-          count(OVERFLOW_DROPS, 1);
+          count_window(OVERFLOW_DROPS, 1, 1, cycle, cycle + 1);
         end
         DROP_AMBIGUOUS: begin
           overflow[thread] = 1;
-          count(OVERFLOW_DROPS, 1);
-          count(TAG_UNCORRECTABLE, 1);
+          count_window(OVERFLOW_DROPS, 1, 1, cycle, cycle + 1);
+          count_window(TAG_UNCORRECTABLE, 1, 1, cycle, cycle + 1);
         end
         default: ;
       endcase
     endfunction
 
-    // Snoop views
-    function bit present(bit thread, line_t address);
+    // Snoop views. A line is present when it is valid, owned by the
+    // thread and still within the ambiguous distance of its own tag.
+    function bit present(bit thread, line_t address, longint excluded_spill);
       int base = int'(set_of(address)) * WAYS;
       for (int w = 0; w < WAYS; w++)
-        if (valid[base + w] && owner[base + w] == thread && line[base + w] == address)
+        if (valid[base + w] && owner[base + w] == thread && line[base + w] == address
+            && written_by[base + w] != excluded_spill && tag_distance(tag_word[base + w], address) <= 2)
           return 1;
       return 0;
     endfunction
@@ -266,8 +327,8 @@ package tmob_ref_pkg;
     endfunction
 
     // Drain
-    function int next_drain(bit thread, int after);
-      for (int e = after + 1; e < ENTRIES; e++)
+    function int next_drain(bit thread);
+      for (int e = 0; e < ENTRIES; e++)
         if (valid[e] && owner[e] == thread)
           return e;
       return -1;
@@ -307,18 +368,39 @@ package tmob_ref_pkg;
       return result;
     endfunction
 
-    // A poisoned tag may or may not count the clean words of its line as poisoned
-    function void drain_accept(int entry);
+    // The drain counts a line's events between its D3 and two cycles
+    // later, which lies before the handshake; while the commit runs the
+    // reads take the lines still to go as a slack (drain_slack).
+    // A poisoned tag may or may not count the clean words of its line.
+    function void drain_accept(int entry, longint cycle);
       drain_line_t result = drain_expect(entry);
       valid[entry] = 0;
-      count(DATA_CORRECTED, int'(result.corrected_words));
-      count(DATA_UNCORRECTABLE, int'(result.uncorrectable_words));
+      count_window(DATA_CORRECTED, result.corrected_words, result.corrected_words, cycle, cycle + 2);
+      if (result.tag_status == 2)
+        count_window(DATA_UNCORRECTABLE, result.uncorrectable_words, 8, cycle, cycle + 2);
+      else
+        count_window(DATA_UNCORRECTABLE, result.uncorrectable_words, result.uncorrectable_words, cycle, cycle + 2);
       if (result.tag_status == 1)
-        count(TAG_CORRECTED, 1);
-      if (result.tag_status == 2) begin
-        count(TAG_UNCORRECTABLE, 1);
-        count_maybe(DATA_UNCORRECTABLE, 8 - int'(result.uncorrectable_words));
-      end
+        count_window(TAG_CORRECTED, 1, 1, cycle, cycle + 2);
+      if (result.tag_status == 2)
+        count_window(TAG_UNCORRECTABLE, 1, 1, cycle, cycle + 2);
+    endfunction
+
+    function longint drain_slack(bit thread, int slot);
+      longint total = 0;
+      drain_line_t result;
+      for (int e = 0; e < ENTRIES; e++)
+        if (valid[e] && owner[e] == thread) begin
+          result = drain_expect(e);
+          case (slot)
+            DATA_CORRECTED: total += result.corrected_words;
+            DATA_UNCORRECTABLE: total += (result.tag_status == 2) ? 8 : result.uncorrectable_words;
+            TAG_CORRECTED: total += (result.tag_status == 1);
+            TAG_UNCORRECTABLE: total += (result.tag_status == 2);
+            default: ;
+          endcase
+        end
+      return total;
     endfunction
 
     // Abort and failed commit
@@ -332,50 +414,68 @@ package tmob_ref_pkg;
 
     // Registers
     function bit [31:0] status_value();
-      return {26'b0, overflow[1], overflow[0], 1'b0, commit_thread & commit_active, commit_active, seed_pending};
+      return {26'b0, overflow[1], overflow[0], 1'b0, commit_thread, commit_active, seed_pending};
     endfunction
 
-    function bit [1:0] reg_write(bit [11:0] address, bit [31:0] value, bit [3:0] strobe);
-      bit [31:0] mask;
-      for (int i = 0; i < 4; i++)
-        mask[8*i +: 8] = {8{strobe[i]}};
+    function bit [1:0] reg_response(bit [11:0] address, bit write);
       if (address[1:0] != 2'b00)
         return RESP_SLVERR;
-      if (address == ADDR_CTRL) begin
-        ctrl = ((ctrl & ~mask) | (value & mask)) & CTRL_RESET;
+      if (address == ADDR_CTRL)
         return RESP_OKAY;
-      end
-      if (address >= ADDR_SEED0 && address < ADDR_SEED0 + 16) begin
-        seed_register[(address - ADDR_SEED0) >> 2] = (seed_register[(address - ADDR_SEED0) >> 2] & ~mask) | (value & mask);
-        seed_pending = 1;
+      if (address == ADDR_STATUS || address == ADDR_PARAMS)
+        return write ? RESP_SLVERR : RESP_OKAY;
+      if (address >= ADDR_SEED0 && address < ADDR_SEED0 + 16)
         return RESP_OKAY;
-      end
-      if (address >= ADDR_COUNTER0 && address < ADDR_COUNTER0 + 24) begin
-        counter_low[(address - ADDR_COUNTER0) >> 2] = 0;
-        counter_high[(address - ADDR_COUNTER0) >> 2] = 0;
+      if (address >= ADDR_COUNTER0 && address < ADDR_COUNTER0 + 24)
         return RESP_OKAY;
-      end
       return RESP_SLVERR;
     endfunction
 
-    // Counters and STATUS are read as a range or a window by the scoreboard
-    function void reg_read(bit [11:0] address, output bit [31:0] value, output bit [1:0] resp);
-      value = '0;
-      resp = RESP_OKAY;
-      if (address[1:0] != 2'b00)
-        resp = RESP_SLVERR;
-      else if (address == ADDR_CTRL)
-        value = ctrl;
-      else if (address == ADDR_STATUS)
-        value = status_value();
-      else if (address == ADDR_PARAMS)
-        value = PARAMS_VALUE;
+    function void reg_write(bit [11:0] address, bit [31:0] value, bit [3:0] strobe, longint cycle);
+      bit [31:0] mask;
+      for (int i = 0; i < 4; i++)
+        mask[8*i +: 8] = {8{strobe[i]}};
+      if (reg_response(address, 1) != RESP_OKAY)
+        return;
+      if (address == ADDR_CTRL)
+        ctrl = ((ctrl & ~mask) | (value & mask)) & CTRL_RESET;
       else if (address >= ADDR_SEED0 && address < ADDR_SEED0 + 16)
-        value = seed_register[(address - ADDR_SEED0) >> 2];
+        seed_write((address - ADDR_SEED0) >> 2, value, mask);
       else if (address >= ADDR_COUNTER0 && address < ADDR_COUNTER0 + 24)
-        value = 32'(counter_low[(address - ADDR_COUNTER0) >> 2]);
-      else
-        resp = RESP_SLVERR;
+        clear_counter((address - ADDR_COUNTER0) >> 2, cycle);
+    endfunction
+
+    // Value that a read returns when the register is read in this cycle
+    function reg_expect_t reg_read(bit [11:0] address);
+      reg_expect_t expected;
+      int slot;
+      expected.resp = reg_response(address, 0);
+      expected.value = '0;
+      expected.ignore = '0;
+      expected.is_range = 0;
+      expected.low = 0;
+      expected.high = 0;
+      if (expected.resp != RESP_OKAY)
+        return expected;
+      if (address == ADDR_CTRL) begin
+        expected.value = ctrl;
+      end else if (address == ADDR_STATUS) begin
+        expected.value = status_value();
+        if (seed_pending && seed_switch_open)
+          expected.ignore[0] = 1'b1;
+      end else if (address == ADDR_PARAMS) begin
+        expected.value = PARAMS_VALUE;
+      end else if (address >= ADDR_SEED0 && address < ADDR_SEED0 + 16) begin
+        expected.value = seed_register[(address - ADDR_SEED0) >> 2];
+      end else begin
+        slot = (address - ADDR_COUNTER0) >> 2;
+        expected.is_range = 1;
+        expected.low = saturated(counter_low[slot]);
+        expected.high = saturated(counter_high[slot]);
+        if (commit_active)
+          expected.high = saturated(expected.high + drain_slack(commit_thread, slot));
+      end
+      return expected;
     endfunction
 
   endclass
