@@ -1,0 +1,246 @@
+// Valid and owning-thread flops of the 512 entries, with the drain's search.
+// A spill's write from P2 lands here a cycle later, abort and failed commit clear a thread's
+// lines in one cycle, and the drain's handshake clears its own entry. The search walks the
+// committing thread's lines in entry order, fetching the next non-empty 16-entry group from
+// registered group summaries while the picker sends the current one, one entry a cycle.
+
+module tmob_entry_state (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        core_reset,
+
+  // Spill write at the end of P2
+  input  logic [3:0]  write_way,
+  input  logic [6:0]  write_set,
+  input  logic        write_thread,
+
+  // Drain handshake
+  input  logic        drain_clear,
+  input  logic [8:0]  drain_clear_entry,
+
+  // Gang clear by thread
+  input  logic [1:0]  thread_clear,
+
+  // Set read for the spill's P2 or the snoop's S3
+  input  logic        read_spill,
+  input  logic [6:0]  spill_read_set,
+  input  logic [6:0]  snoop_read_set,
+  output logic [3:0]  read_valid,
+  output logic [3:0]  read_owner,
+
+  // Drain search
+  input  logic        search_start,
+  input  logic        search_thread,
+  output logic        search_any,
+  output logic        candidate_valid,
+  output logic [8:0]  candidate_entry,
+  output logic        candidate_last,
+  input  logic        candidate_take
+);
+
+  // Held spill write
+  logic [3:0] pending_way_q;
+  logic [6:0] pending_set_q;
+  logic       pending_thread_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending_way_q <= '0;
+    end else begin
+      pending_way_q <= write_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_set_q <= write_set;
+    pending_thread_q <= write_thread;
+  end
+
+  // Entry flops, one clock gate per set
+  logic [3:0] valid_bits [128];
+  logic [3:0] owner_bits [128];
+  logic [3:0] drain_clear_way;
+  logic       any_thread_clear;
+
+  assign drain_clear_way = drain_clear ? (4'b0001 << drain_clear_entry[1:0]) : 4'b0000;
+  assign any_thread_clear = |thread_clear;
+
+  for (genvar s = 0; s < 128; s++) begin : g_set
+    logic [3:0] write_here;
+    logic [3:0] clear_here;
+    logic       set_enable;
+    logic       set_clock;
+    logic [3:0] valid_q;
+    logic [3:0] owner_q;
+
+    assign write_here = (pending_set_q == s[6:0]) ? pending_way_q : 4'b0000;
+    assign clear_here = (drain_clear_entry[8:2] == s[6:0]) ? drain_clear_way : 4'b0000;
+    assign set_enable = core_reset | any_thread_clear | (|write_here) | (|clear_here);
+
+    tmob_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (set_enable),
+      .scan_en   (scan_en),
+      .gated_clk (set_clock)
+    );
+
+    // A line written while its own thread is gang-cleared is dropped with the rest.
+    always_ff @(posedge set_clock) begin
+      for (int w = 0; w < 4; w++) begin
+        if (core_reset) begin
+          valid_q[w] <= 1'b0;
+        end else if (write_here[w]) begin
+          valid_q[w] <= !thread_clear[pending_thread_q];
+        end else begin
+          valid_q[w] <= valid_q[w] & !clear_here[w] & !thread_clear[owner_q[w]];
+        end
+      end
+    end
+
+    always_ff @(posedge set_clock) begin
+      for (int w = 0; w < 4; w++) begin
+        if (write_here[w]) begin
+          owner_q[w] <= pending_thread_q;
+        end
+      end
+    end
+
+    assign valid_bits[s] = valid_q;
+    assign owner_bits[s] = owner_q;
+  end
+
+  // Set read
+  logic [6:0] read_set;
+
+  assign read_set = read_spill ? spill_read_set : snoop_read_set;
+  assign read_valid = valid_bits[read_set];
+  assign read_owner = owner_bits[read_set];
+
+  // Lines of the searched thread and group summaries
+  logic [511:0] eligible;
+  logic [31:0]  summary_q;
+
+  for (genvar s = 0; s < 128; s++) begin : g_eligible
+    assign eligible[4*s +: 4] = valid_bits[s] & (search_thread ? owner_bits[s] : ~owner_bits[s]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 32; g++) begin
+      summary_q[g] <= |eligible[16*g +: 16];
+    end
+  end
+
+  assign search_any = |summary_q;
+
+  // Group search
+  logic        searching_q;
+  logic [31:0] search_mask_q;
+  logic [31:0] group_request;
+  logic [31:0] group_first;
+  logic [31:0] group_above;
+  logic        group_found;
+  logic        fetched_valid_q;
+  logic [4:0]  fetched_group_q;
+  logic [15:0] fetched_mask_q;
+  logic        fetch_load;
+  logic        fetch_take;
+  logic [4:0]  group_index;
+  logic [15:0] group_mask;
+
+  assign group_request = (searching_q | search_start) ? (summary_q & (search_start ? '1 : search_mask_q)) : '0;
+
+  tmob_find_first #(.WIDTH(32)) u_group_first (
+    .request (group_request),
+    .first   (group_first),
+    .above   (group_above)
+  );
+
+  assign group_found = |group_request;
+
+  always_comb begin
+    group_index = '0;
+    group_mask = '0;
+    for (int g = 0; g < 32; g++) begin
+      if (group_first[g]) begin
+        group_index = group_index | 5'(g);
+        group_mask = group_mask | eligible[16*g +: 16];
+      end
+    end
+  end
+
+  assign fetch_load = (searching_q | search_start) & (!fetched_valid_q | fetch_take);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      searching_q <= 1'b0;
+      fetched_valid_q <= 1'b0;
+    end else if (fetch_load) begin
+      searching_q <= group_found;
+      fetched_valid_q <= group_found;
+    end else if (fetch_take) begin
+      fetched_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      search_mask_q <= group_above;
+      fetched_group_q <= group_index;
+      fetched_mask_q <= group_mask;
+    end
+  end
+
+  // Picker within the current group
+  logic        current_valid_q;
+  logic [4:0]  current_group_q;
+  logic [15:0] current_mask_q;
+  logic [15:0] bit_first;
+  logic [15:0] bit_above;
+  logic [15:0] rest;
+  logic        rest_empty;
+  logic [3:0]  bit_index;
+
+  tmob_find_first #(.WIDTH(16)) u_bit_first (
+    .request (current_mask_q),
+    .first   (bit_first),
+    .above   (bit_above)
+  );
+
+  always_comb begin
+    bit_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (bit_first[i]) begin
+        bit_index = bit_index | 4'(i);
+      end
+    end
+  end
+
+  assign rest = current_mask_q & bit_above;
+  assign rest_empty = !(|rest);
+
+  assign candidate_valid = current_valid_q;
+  assign candidate_entry = {current_group_q, bit_index};
+  assign candidate_last = rest_empty & !fetched_valid_q & !(searching_q & group_found);
+
+  assign fetch_take = fetched_valid_q & (!current_valid_q | (candidate_take & rest_empty));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      current_valid_q <= 1'b0;
+    end else if (fetch_take) begin
+      current_valid_q <= 1'b1;
+    end else if (candidate_take & rest_empty) begin
+      current_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_take) begin
+      current_group_q <= fetched_group_q;
+      current_mask_q <= fetched_mask_q;
+    end else if (candidate_take) begin
+      current_mask_q <= rest;
+    end
+  end
+
+endmodule

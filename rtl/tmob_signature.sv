@@ -1,0 +1,75 @@
+// Write-set signatures of both threads, four hash banks each.
+// A written spill sets one bit per bank of its thread at the end of P2, and commit, abort or a
+// failed commit clears the thread's signature in one cycle. A snoop's four bank indices read
+// one bit per bank and thread, and a thread hits when all four are set. Every bank sits behind
+// its own clock gate, so the late P2 write decision only reaches the gate enables.
+
+module tmob_signature #(
+  parameter int SIG_BITS = 1024,
+  localparam int BANK_BITS = SIG_BITS / 4,
+  localparam int INDEX_WIDTH = $clog2(BANK_BITS)
+) (
+  input  logic                            clk,
+  input  logic                            scan_en,
+  input  logic                            core_reset,
+
+  // Set from a written spill
+  input  logic [1:0]                      set_enable,
+  input  logic [3:0][INDEX_WIDTH-1:0]     set_index,
+
+  // Clear by thread
+  input  logic [1:0]                      clear,
+
+  // Probe
+  input  logic [3:0][INDEX_WIDTH-1:0]     probe_index,
+  output logic [1:0]                      probe_hit,
+
+  output logic [1:0]                      nonempty
+);
+
+  for (genvar t = 0; t < 2; t++) begin : g_thread
+    logic       bank_enable;
+    logic [3:0] probe_bit;
+    logic       nonempty_q;
+
+    assign bank_enable = core_reset | clear[t] | set_enable[t];
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic                 bank_clock;
+      logic [BANK_BITS-1:0] bits_q;
+      logic [BANK_BITS-1:0] set_bit;
+
+      tmob_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (bank_enable),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clock)
+      );
+
+      assign set_bit = BANK_BITS'(1) << set_index[b];
+
+      always_ff @(posedge bank_clock) begin
+        if (core_reset | clear[t]) begin
+          bits_q <= '0;
+        end else begin
+          bits_q <= bits_q | set_bit;
+        end
+      end
+
+      assign probe_bit[b] = bits_q[probe_index[b]];
+    end
+
+    assign probe_hit[t] = &probe_bit;
+
+    always_ff @(posedge clk) begin
+      if (core_reset | clear[t]) begin
+        nonempty_q <= 1'b0;
+      end else if (set_enable[t]) begin
+        nonempty_q <= 1'b1;
+      end
+    end
+
+    assign nonempty[t] = nonempty_q;
+  end
+
+endmodule
