@@ -148,11 +148,12 @@ module tmob #(
   // Nets between the units
   logic                        spill_ready;
   logic                        commit_active_next;
-  logic                        commit_busy_last;
+  logic                        commit_was_active;
   logic                        drain_held;
   logic [1:0]                  spill_kill;
   logic [1:0]                  thread_clear;
   logic [1:0]                  signature_clear;
+  logic [1:0]                  signature_wipe;
   logic [1:0]                  thread_busy;
   logic [1:0]                  signature_nonempty;
   logic [1:0]                  signature_set;
@@ -186,6 +187,7 @@ module tmob #(
   logic                        drain_clear;
   logic [8:0]                  drain_clear_entry;
 
+  logic                        array_busy;
   logic                        data_write_en;
   logic [8:0]                  data_write_entry;
   logic [511:0]                data_write_data;
@@ -223,7 +225,7 @@ module tmob #(
     .seed_pending            (seed_pending),
     .seed_apply              (seed_apply),
     .commit_active_next      (commit_active_next),
-    .commit_busy_last        (commit_busy_last),
+    .commit_was_active       (commit_was_active),
     .commit_thread           (commit_thread),
     .drain_held              (drain_held),
     .spill_kill              (spill_kill),
@@ -248,6 +250,7 @@ module tmob #(
     .state_write_thread      (state_write_thread),
     .state_valid             (state_valid),
     .state_owner             (state_owner),
+    .array_busy              (array_busy),
     .data_write_en           (data_write_en),
     .data_write_entry        (data_write_entry),
     .data_write_data         (data_write_data),
@@ -302,6 +305,7 @@ module tmob #(
     .set_enable  (signature_set),
     .set_index   (signature_index),
     .clear       (signature_clear),
+    .wipe        (signature_wipe),
     .probe_index (probe_index),
     .probe_hit   (probe_hit),
     .nonempty    (signature_nonempty)
@@ -397,12 +401,13 @@ module tmob #(
     .drain_poison             (l2_drain_poison),
     .commit_active            (commit_active),
     .commit_active_next       (commit_active_next),
-    .commit_busy_last         (commit_busy_last),
+    .commit_was_active        (commit_was_active),
     .commit_thread            (commit_thread),
     .drain_held               (drain_held),
     .spill_kill               (spill_kill),
     .thread_clear             (thread_clear),
     .signature_clear          (signature_clear),
+    .signature_wipe           (signature_wipe),
     .drain_clear              (drain_clear),
     .drain_clear_entry        (drain_clear_entry),
     .thread_busy              (thread_busy),
@@ -413,7 +418,7 @@ module tmob #(
     .candidate_entry          (candidate_entry),
     .candidate_last           (candidate_last),
     .candidate_take           (candidate_take),
-    .spill_busy               (spill_tag_read | spill_tag_write_stage),
+    .spill_busy               (array_busy),
     .read_issue               (read_issue),
     .read_entry               (read_entry),
     .read_data                (read_data),

@@ -32,12 +32,13 @@ module tmob_drain (
   // Commit state for the other units
   output logic         commit_active,
   output logic         commit_active_next,
-  output logic         commit_busy_last,
+  output logic         commit_was_active,
   output logic         commit_thread,
   output logic         drain_held,
   output logic [1:0]   spill_kill,
   output logic [1:0]   thread_clear,
   output logic [1:0]   signature_clear,
+  output logic [1:0]   signature_wipe,
   output logic         drain_clear,
   output logic [8:0]   drain_clear_entry,
   input  logic [1:0]   thread_busy,
@@ -90,9 +91,10 @@ module tmob_drain (
   logic       commit_thread_q;
   logic       commit_handshake;
   logic       waiting_q;
-  logic       first_q;
+  logic       was_active_q;
   logic [1:0] busy_q;
   logic [1:0] busy_2q;
+  logic [1:0] cleared_q;
   logic       start_ok;
   logic       fail_start;
   logic       empty_start;
@@ -102,9 +104,9 @@ module tmob_drain (
 
   assign commit_handshake = l2_commit_valid & !commit_active_q;
 
-  // The summaries lag the valid flops by one cycle and a spill's valid bit by two more, so
-  // we wait out the commit's own first cycle and three cycles of the thread's spills.
-  assign start_ok = waiting_q & !first_q & !thread_busy[commit_thread_q] & !busy_q[commit_thread_q] & !busy_2q[commit_thread_q];
+  // The search summaries lag the valid flops by a cycle, and a spill's valid bit lands a
+  // cycle after its P2, so we wait until the thread's spills and clears are that far behind.
+  assign start_ok = waiting_q & !thread_busy[commit_thread_q] & !busy_q[commit_thread_q] & !busy_2q[commit_thread_q] & !cleared_q[commit_thread_q];
   assign fail_start = start_ok & overflow[commit_thread_q];
   assign empty_start = start_ok & !overflow[commit_thread_q] & !search_any;
   assign search_start = start_ok & !overflow[commit_thread_q] & search_any;
@@ -115,13 +117,13 @@ module tmob_drain (
     if (core_reset) begin
       commit_active_q <= 1'b0;
       waiting_q <= 1'b0;
-      first_q <= 1'b0;
+      was_active_q <= 1'b0;
       done_q <= 1'b0;
       fail_q <= 1'b0;
     end else begin
       commit_active_q <= commit_active_next;
       waiting_q <= commit_handshake | (waiting_q & !start_ok);
-      first_q <= commit_handshake;
+      was_active_q <= commit_active_q;
       done_q <= end_now;
       fail_q <= fail_start;
     end
@@ -136,6 +138,7 @@ module tmob_drain (
   always_ff @(posedge clk) begin
     busy_q <= thread_busy;
     busy_2q <= busy_q;
+    cleared_q <= thread_clear;
   end
 
   assign commit_ready = !commit_active_q;
@@ -145,8 +148,11 @@ module tmob_drain (
   assign commit_active = commit_active_q;
   assign commit_thread = commit_thread_q;
 
-  // Active in the previous cycle, including its handshake and its last cycle
+  // Active in the previous cycle, with and without its handshake cycle
+  logic commit_busy_last;
+
   assign commit_busy_last = commit_active_q | done_q;
+  assign commit_was_active = was_active_q;
 
   // Abort, ignored for a thread whose commit was active when it arrived
   logic abort_q;
@@ -177,6 +183,10 @@ module tmob_drain (
     assign spill_kill[t] = abort_now & (abort_thread_q == 1'(t));
     assign thread_clear[t] = spill_kill[t] | (fail_start & own_commit);
     assign signature_clear[t] = thread_clear[t] | ((empty_start | last_handshake) & own_commit);
+
+    // Same as the clear, but armed by the last line while it waits at the port, which keeps
+    // the L2's ready off the data inputs of the signature flops.
+    assign signature_wipe[t] = thread_clear[t] | ((empty_start | (out_valid_q & out_q.last)) & own_commit);
   end
 
   // D1: read issue on credit

@@ -1,8 +1,8 @@
 // Valid and owning-thread flops of the 512 entries, with the drain's search.
 // A spill's write from P2 lands here a cycle later, abort and failed commit clear a thread's
 // lines in one cycle, and the drain's handshake clears its own entry. The search walks the
-// committing thread's lines in entry order, fetching the next non-empty 16-entry group from
-// registered group summaries while the picker sends the current one, one entry a cycle.
+// committing thread's lines in entry order, one a cycle: it fetches the next non-empty
+// 16-entry group from registered group summaries while the picker sends the current one.
 
 module tmob_entry_state (
   input  logic        clk,
@@ -116,21 +116,28 @@ module tmob_entry_state (
   assign read_valid = valid_bits[read_set];
   assign read_owner = owner_bits[read_set];
 
-  // Lines of the searched thread and group summaries
-  logic [511:0] eligible;
-  logic [31:0]  summary_q;
+  logic [511:0] valid_bits_flat;
+  logic [511:0] owner_bits_flat;
 
-  for (genvar s = 0; s < 128; s++) begin : g_eligible
-    assign eligible[4*s +: 4] = valid_bits[s] & (search_thread ? owner_bits[s] : ~owner_bits[s]);
+  for (genvar s = 0; s < 128; s++) begin : g_flat
+    assign valid_bits_flat[4*s +: 4] = valid_bits[s];
+    assign owner_bits_flat[4*s +: 4] = owner_bits[s];
   end
+
+  // Group summaries of both threads, so that a commit can search in its first cycle
+  logic [511:0]     eligible;
+  logic [1:0][31:0] summary_q;
+
+  assign eligible = valid_bits_flat & (search_thread ? owner_bits_flat : ~owner_bits_flat);
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 32; g++) begin
-      summary_q[g] <= |eligible[16*g +: 16];
+      summary_q[0][g] <= |(valid_bits_flat[16*g +: 16] & ~owner_bits_flat[16*g +: 16]);
+      summary_q[1][g] <= |(valid_bits_flat[16*g +: 16] & owner_bits_flat[16*g +: 16]);
     end
   end
 
-  assign search_any = |summary_q;
+  assign search_any = |summary_q[search_thread];
 
   // Group search
   logic        searching_q;
@@ -147,7 +154,7 @@ module tmob_entry_state (
   logic [4:0]  group_index;
   logic [15:0] group_mask;
 
-  assign group_request = (searching_q | search_start) ? (summary_q & (search_start ? '1 : search_mask_q)) : '0;
+  assign group_request = (searching_q | search_start) ? (summary_q[search_thread] & (search_start ? '1 : search_mask_q)) : '0;
 
   tmob_find_first #(.WIDTH(32)) u_group_first (
     .request (group_request),
@@ -190,18 +197,25 @@ module tmob_entry_state (
     end
   end
 
-  // Picker within the current group
+  // Picker, from the current group or straight from the fetched one when there is none
   logic        current_valid_q;
   logic [4:0]  current_group_q;
   logic [15:0] current_mask_q;
+  logic [4:0]  source_group;
+  logic [15:0] source_mask;
   logic [15:0] bit_first;
   logic [15:0] bit_above;
   logic [15:0] rest;
   logic        rest_empty;
   logic [3:0]  bit_index;
+  logic        take_current;
+  logic        take_fetched;
+
+  assign source_group = current_valid_q ? current_group_q : fetched_group_q;
+  assign source_mask = current_valid_q ? current_mask_q : fetched_mask_q;
 
   tmob_find_first #(.WIDTH(16)) u_bit_first (
-    .request (current_mask_q),
+    .request (source_mask),
     .first   (bit_first),
     .above   (bit_above)
   );
@@ -215,30 +229,35 @@ module tmob_entry_state (
     end
   end
 
-  assign rest = current_mask_q & bit_above;
+  assign rest = source_mask & bit_above;
   assign rest_empty = !(|rest);
 
-  assign candidate_valid = current_valid_q;
-  assign candidate_entry = {current_group_q, bit_index};
-  assign candidate_last = rest_empty & !fetched_valid_q & !(searching_q & group_found);
+  assign candidate_valid = current_valid_q | fetched_valid_q;
+  assign candidate_entry = {source_group, bit_index};
+  assign candidate_last = rest_empty & !(current_valid_q & fetched_valid_q) & !(searching_q & group_found);
 
-  assign fetch_take = fetched_valid_q & (!current_valid_q | (candidate_take & rest_empty));
+  assign take_current = candidate_take & current_valid_q;
+  assign take_fetched = candidate_take & !current_valid_q;
+  assign fetch_take = take_fetched | (take_current & rest_empty & fetched_valid_q);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       current_valid_q <= 1'b0;
-    end else if (fetch_take) begin
-      current_valid_q <= 1'b1;
-    end else if (candidate_take & rest_empty) begin
-      current_valid_q <= 1'b0;
+    end else if (take_fetched) begin
+      current_valid_q <= !rest_empty;
+    end else if (take_current & rest_empty) begin
+      current_valid_q <= fetched_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_take) begin
+    if (take_fetched) begin
+      current_group_q <= fetched_group_q;
+      current_mask_q <= rest;
+    end else if (take_current & rest_empty) begin
       current_group_q <= fetched_group_q;
       current_mask_q <= fetched_mask_q;
-    end else if (candidate_take) begin
+    end else if (take_current) begin
       current_mask_q <= rest;
     end
   end

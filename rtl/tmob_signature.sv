@@ -17,8 +17,9 @@ module tmob_signature #(
   input  logic [1:0]                      set_enable,
   input  logic [3:0][INDEX_WIDTH-1:0]     set_index,
 
-  // Clear by thread
+  // Clear by thread, and a superset of it that never meets a set of the same thread
   input  logic [1:0]                      clear,
+  input  logic [1:0]                      wipe,
 
   // Probe
   input  logic [3:0][INDEX_WIDTH-1:0]     probe_index,
@@ -49,7 +50,7 @@ module tmob_signature #(
       assign set_bit = BANK_BITS'(1) << set_index[b];
 
       always_ff @(posedge bank_clock) begin
-        if (core_reset | clear[t]) begin
+        if (core_reset | wipe[t]) begin
           bits_q <= '0;
         end else begin
           bits_q <= bits_q | set_bit;
@@ -70,6 +71,8 @@ module tmob_signature #(
     end
 
     assign nonempty[t] = nonempty_q;
+
+    wipe_without_set: assert property (@(posedge clk) core_reset || !(set_enable[t] && wipe[t]));
   end
 
 endmodule

@@ -1,9 +1,9 @@
-// Spill ingest: the L2's line is registered at the west edge, probed and then written.
-// P1 folds the set, reads the four tags of the set and hashes the address for the signature.
-// P2 compares the stored codewords, picks the own matching way or else the first free way,
-// and writes data, check bits and tag, or drops the line and raises the thread's overflow.
-// The port closes in P1, during a commit unless the L2 holds the drain back, and around a
-// hash-seed switch, so the line registers stay put from P0 to the end of P2.
+// Spill ingest: the L2's line is registered at the west edge, probed in P1 and placed in P2.
+// P1 folds the set, reads the set's four tags and hashes the address for the signature.
+// P2 compares the stored codewords and writes the tag into the own matching way or the first
+// free way, with data and check bits following in P3, or drops the line and raises the
+// thread's overflow. The port closes in P1, during a commit unless the L2 holds the drain
+// back, and around a seed switch.
 
 module tmob_spill #(
   parameter int SIG_BITS = 1024,
@@ -30,7 +30,7 @@ module tmob_spill #(
 
   // Commit and abort
   input  logic                        commit_active_next,
-  input  logic                        commit_busy_last,
+  input  logic                        commit_was_active,
   input  logic                        commit_thread,
   input  logic                        drain_held,
   input  logic [1:0]                  spill_kill,
@@ -62,7 +62,8 @@ module tmob_spill #(
   input  logic [3:0]                  state_valid,
   input  logic [3:0]                  state_owner,
 
-  // Data array
+  // Data array, and whether the spill holds the tags or the data array this cycle
+  output logic                        array_busy,
   output logic                        data_write_en,
   output logic [8:0]                  data_write_entry,
   output logic [511:0]                data_write_data,
@@ -163,19 +164,22 @@ module tmob_spill #(
     );
   end
 
-  assign protocol_p1 = commit_busy_last & (commit_thread == thread_q);
+  // A spill taken in its own thread's commit handshake cycle still belongs to that commit.
+  assign protocol_p1 = commit_was_active & (commit_thread == thread_q);
   assign kill_p1 = spill_kill[thread_q];
 
   logic [6:0]                  set_q;
   logic [6:0]                  check_q;
   logic [3:0][INDEX_WIDTH-1:0] index_q;
-  logic                        dead_q;
+  logic                        protocol_q;
+  logic                        killed_q;
 
   always_ff @(posedge clk) begin
     set_q <= set_p1;
     check_q <= lookup_check;
     index_q <= index_p1;
-    dead_q <= protocol_p1 | kill_p1;
+    protocol_q <= protocol_p1;
+    killed_q <= kill_p1;
   end
 
   assign tag_read = p1_q;
@@ -197,7 +201,7 @@ module tmob_spill #(
   logic [1:0] way_index;
   logic [3:0] write_way;
 
-  assign live = p2_q & !dead_q & !spill_kill[thread_q];
+  assign live = p2_q & !protocol_q & !killed_q & !spill_kill[thread_q];
   assign own = state_valid & (thread_q ? state_owner : ~state_owner);
   assign other = state_valid & ~own;
   assign other_near = |(other & (tag_match | tag_ambiguous));
@@ -228,10 +232,44 @@ module tmob_spill #(
   assign state_write_way = write_way;
   assign state_write_thread = thread_q;
 
-  assign data_write_en = write;
-  assign data_write_entry = {set_q, way_index};
-  assign data_write_data = data_q;
-  assign data_write_check = ecc_q;
+  // P3: data and check bits
+  // We write the data macros a cycle after P2 from copies of the line, because the way
+  // select would otherwise have to reach all 18 macros in the cycle of the tag compare.
+  logic         write_q;
+  logic [8:0]   write_entry_q;
+  logic         copy_clock;
+  logic [511:0] write_data_q;
+  logic [63:0]  write_check_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_entry_q <= {set_q, way_index};
+  end
+
+  tmob_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (p2_q),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    write_data_q <= data_q;
+    write_check_q <= ecc_q;
+  end
+
+  assign data_write_en = write_q;
+  assign data_write_entry = write_entry_q;
+  assign data_write_data = write_data_q;
+  assign data_write_check = write_check_q;
+  assign array_busy = p1_q | p2_q | write_q;
 
   assign signature_set[0] = write & !thread_q;
   assign signature_set[1] = write & thread_q;
@@ -277,19 +315,21 @@ module tmob_spill #(
   assign overflow_event = overflow_event_q;
   assign protocol_error_event = protocol_error_q;
 
-  // Spill in flight
-  logic p1_live;
-  logic p2_live;
+  // Spill in flight, for the snoop until aborted and for the commit start until placed
+  logic p1_unkilled;
+  logic p2_unkilled;
+  logic pending;
 
-  assign p1_live = p1_q & !protocol_p1 & !kill_p1;
-  assign p2_live = live;
+  assign p1_unkilled = p1_q & !kill_p1;
+  assign p2_unkilled = p2_q & !killed_q & !spill_kill[thread_q];
 
-  assign inflight_valid = p1_live | p2_live;
+  assign inflight_valid = p1_unkilled | p2_unkilled;
   assign inflight_in_p1 = p1_q;
   assign inflight_thread = thread_q;
   assign inflight_addr = addr_q;
 
-  assign thread_busy[0] = inflight_valid & !thread_q;
-  assign thread_busy[1] = inflight_valid & thread_q;
+  assign pending = (p1_unkilled & !protocol_p1) | (p2_unkilled & !protocol_q);
+  assign thread_busy[0] = pending & !thread_q;
+  assign thread_busy[1] = pending & thread_q;
 
 endmodule
