@@ -23,6 +23,8 @@ package tmob_ref_pkg;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
   localparam bit [11:0] ADDR_PARAMS = 12'h008;
   localparam bit [11:0] ADDR_SEED0 = 12'h010;
+  localparam bit [11:0] ADDR_SEED1 = 12'h014;
+  localparam bit [11:0] ADDR_SEED3 = 12'h01C;
   localparam bit [11:0] ADDR_COUNTER0 = 12'h020;
 
   localparam bit [1:0] RESP_OKAY = 2'b00;

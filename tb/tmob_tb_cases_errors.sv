@@ -1,0 +1,242 @@
+// Directed cases of stored errors, seed switches and protocol-model traces
+package tmob_tb_cases_errors_pkg;
+  import tmob_tb_pkg::*;
+  import tmob_ref_pkg::*;
+  import tmob_tb_log_pkg::*;
+  import tmob_tb_l2_check_pkg::*;
+  import tmob_tb_snoop_check_pkg::*;
+  import tmob_tb_axi_check_pkg::*;
+  import tmob_tb_l2_pkg::*;
+  import tmob_tb_snoop_pkg::*;
+  import tmob_tb_axi_pkg::*;
+  import tmob_tb_cases_pkg::*;
+  import tmob_tb_cases_l2_pkg::*;
+
+  class tmob_error_cases extends tmob_l2_cases;
+
+    function new(virtual tmob_tb_ports ports, tmob_report report, tmob_l2_driver l2, tmob_snoop_driver snoop,
+                 tmob_axi_master axi, tmob_snoop_check snoop_check, tmob_axi_check axi_check);
+      super.new(ports, report, l2, snoop, axi, snoop_check, axi_check);
+    endfunction
+
+    task automatic spill_flipped(bit thread, line_t addr, bit [63:0] tag_flip, bit [63:0] data_flip,
+                                 bit [63:0] check_flip, output spill_item spill);
+      spill = new(thread, addr);
+      spill.tag_flip = tag_flip;
+      spill.data_flip = data_flip;
+      spill.check_flip = check_flip;
+      l2.spill(spill);
+      ports.wait_cycles(4);
+    endtask
+
+    // One flipped tag bit: the snoop still finds the line, a re-spill
+    // overwrites it, and the drain corrects the tag of another line.
+    task automatic tag_one_bit();
+      spill_item kept;
+      spill_item hit;
+      spill_item again;
+      snoop_item probe;
+      commit_item commit;
+      bit [31:0] corrected;
+      report.begin_case("tag_one_bit");
+      clear_counters();
+      spill_flipped(0, line_at(11, 1), 64'h1 << 5, 0, 0, kept);
+      spill_flipped(0, line_at(12, 1), 64'h1 << 20, 0, 0, hit);
+      snoop.snoop(hit.addr, probe);
+      l2.spill_line(0, hit.addr, again);
+      l2.drained.delete();
+      commit_lines(0, commit);
+      read_register(ADDR_COUNTER0 + 12'h08, corrected);
+      wait_quiet();
+      void'(report.end_case(commit.lines == 2 && probe.conflict == 2'b01 && corrected == 2 && l2.drained.size() == 2
+                            && l2.drained[0].addr == kept.addr && l2.drained[1].addr == hit.addr
+                            && l2.drained[1].data == again.data && !l2.drained[0].poison && !l2.drained[1].poison,
+                            $sformatf("%0d lines, answer %b, TAG_CORRECTED %0d", commit.lines, probe.conflict, corrected)));
+    endtask
+
+    // Two flipped tag bits: the drain poisons the line and sends the
+    // stored address, a snoop answers conflict, a re-spill overflows.
+    task automatic tag_two_bits();
+      spill_item poisoned;
+      spill_item ambiguous;
+      spill_item again;
+      snoop_item probe;
+      commit_item drain;
+      commit_item failed;
+      bit [31:0] uncorrectable;
+      bit [31:0] drops;
+      line_t stored;
+      report.begin_case("tag_two_bits");
+      clear_counters();
+      spill_flipped(0, line_at(13, 1), (64'h1 << 3) | (64'h1 << 9), 0, 0, poisoned);
+      stored = poisoned.addr ^ 42'h208;
+      l2.drained.delete();
+      commit_lines(0, drain);
+      spill_flipped(0, line_at(14, 1), (64'h1 << 2) | (64'h1 << 30), 0, 0, ambiguous);
+      snoop.snoop(ambiguous.addr, probe);
+      l2.spill_line(0, ambiguous.addr, again);
+      commit_lines(0, failed);
+      read_register(ADDR_COUNTER0 + 12'h0C, uncorrectable);
+      read_register(ADDR_COUNTER0 + 12'h10, drops);
+      wait_quiet();
+      void'(report.end_case(drain.lines == 1 && l2.drained.size() == 1 && l2.drained[0].poison
+                            && l2.drained[0].addr == stored && probe.conflict == 2'b01 && failed.fail
+                            && failed.lines == 0 && uncorrectable == 2 && drops == 1,
+                            $sformatf("poisoned line at %h, answer %b, fail %0b, TAG_UNCORRECTABLE %0d, OVERFLOW_DROPS %0d",
+                                      l2.drained.size() ? l2.drained[0].addr : 0, probe.conflict, failed.fail,
+                                      uncorrectable, drops)));
+    endtask
+
+    task automatic data_one_bit();
+      spill_item word_flip;
+      spill_item check_flip;
+      commit_item commit;
+      bit [31:0] corrected;
+      report.begin_case("data_one_bit");
+      clear_counters();
+      spill_flipped(1, line_at(15, 2), 0, 64'h1 << 17, 0, word_flip);
+      spill_flipped(1, line_at(16, 2), 0, 0, 64'h1 << 12, check_flip);
+      l2.drained.delete();
+      commit_lines(1, commit);
+      read_register(ADDR_COUNTER0, corrected);
+      wait_quiet();
+      void'(report.end_case(commit.lines == 2 && l2.drained.size() == 2 && corrected == 9
+                            && l2.drained[0].data == word_flip.data && l2.drained[0].ecc == word_flip.ecc
+                            && l2.drained[1].data == check_flip.data && l2.drained[1].ecc == check_flip.ecc
+                            && !l2.drained[0].poison && !l2.drained[1].poison,
+                            $sformatf("%0d lines, DATA_CORRECTED %0d", commit.lines, corrected)));
+    endtask
+
+    task automatic data_two_bits();
+      spill_item flipped;
+      commit_item commit;
+      bit [31:0] uncorrectable;
+      bit [63:0] flip = (64'h1 << 2) | (64'h1 << 40);
+      report.begin_case("data_two_bits");
+      clear_counters();
+      spill_flipped(1, line_at(17, 2), 0, flip, 0, flipped);
+      l2.drained.delete();
+      commit_lines(1, commit);
+      read_register(ADDR_COUNTER0 + 12'h04, uncorrectable);
+      wait_quiet();
+      void'(report.end_case(commit.lines == 1 && l2.drained.size() == 1 && l2.drained[0].poison
+                            && l2.drained[0].data == (flipped.data ^ {8{flip}}) && uncorrectable == 8,
+                            $sformatf("%0d lines, DATA_UNCORRECTABLE %0d", commit.lines, uncorrectable)));
+    endtask
+
+    task automatic run_tag_errors();
+      tag_one_bit();
+      tag_two_bits();
+      data_one_bit();
+      data_two_bits();
+    endtask
+
+    // Seed write applied while a spill is in P0, P1 or P2 (stage)
+    task automatic seed_write(string name, int stage);
+      axi_item write;
+      spill_item spill;
+      spill_item later;
+      snoop_item probe;
+      snoop_item later_probe;
+      commit_item commit;
+      bit [31:0] seeds[4];
+      bit [31:0] status_before;
+      bit [31:0] status_after;
+      bit [31:0] seed_read;
+      longint edge_cycle;
+      report.begin_case(name);
+      clean_up();
+      foreach (seeds[b])
+        seeds[b] = random32();
+      write = new(1, ADDR_SEED0, seeds[0]);
+      axi.post(write);
+      while (write.taken < 0 && !write.finished())
+        ports.wait_sync();
+      edge_cycle = write.taken;
+      spill = new(0, line_at(80 + stage, 1));
+      spill.not_before = edge_cycle + 2 - stage;
+      l2.spill(spill);
+      axi.wait_item(write);
+      for (int b = 1; b < 4; b++)
+        write_register(ADDR_SEED0 + 12'(4 * b), seeds[b]);
+      snoop.snoop(spill.addr, probe);
+      read_register(ADDR_STATUS, status_before);
+      commit_lines(0, commit);
+      ports.wait_cycles(8);
+      read_register(ADDR_STATUS, status_after);
+      read_register(ADDR_SEED0, seed_read);
+      l2.spill_line(0, line_at(90 + stage, 1), later);
+      ports.wait_cycles(2);
+      snoop.snoop(later.addr, later_probe);
+      clean_up();
+      wait_quiet();
+      void'(report.end_case(spill.accepted == edge_cycle + 2 - stage && probe.conflict == 2'b01
+                            && status_before[0] && !status_after[0] && seed_read == seeds[0]
+                            && later_probe.conflict == 2'b01 && commit.lines == 1,
+                            $sformatf("spill in %0d, write edge %0d, answer %b, SEED_PENDING %0b then %0b",
+                                      spill.accepted, edge_cycle, probe.conflict, status_before[0], status_after[0])));
+    endtask
+
+    task automatic run_seeds();
+      seed_write("seed_write_p0", 0);
+      seed_write("seed_write_p1", 1);
+      seed_write("seed_write_p2", 2);
+    endtask
+
+    // Protocol-model traces
+    task automatic abort_in_commit_cycle();
+      spill_item spill;
+      commit_item commit;
+      bit [31:0] errors;
+      report.begin_case("abort_in_commit_cycle");
+      clear_counters();
+      l2.spill_line(0, line_at(100, 1), spill);
+      l2.spill_line(0, line_at(101, 1), spill);
+      ports.wait_cycles(4);
+      commit = new(0);
+      l2.post_commit(commit);
+      l2.post_abort(0);
+      l2.wait_commit(commit);
+      ports.wait_cycles(4);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      wait_quiet();
+      void'(report.end_case(l2.abort_taken == commit.accepted && commit.lines == 2 && !commit.fail && errors == 1,
+                            $sformatf("abort in %0d, commit in %0d, %0d lines, PROTOCOL_ERRORS %0d", l2.abort_taken,
+                                      commit.accepted, commit.lines, errors)));
+    endtask
+
+    // Abort one cycle before the commit: only the spill of the commit's
+    // own cycle is drained.
+    task automatic abort_cycle_before_commit();
+      spill_item old;
+      spill_item fresh;
+      commit_item commit;
+      longint start;
+      report.begin_case("abort_cycle_before_commit");
+      l2.spill_line(0, line_at(102, 1), old);
+      ports.wait_cycles(4);
+      start = ports.cycle + 3;
+      l2.post_abort(0, start);
+      commit = new(0);
+      commit.not_before = start + 1;
+      fresh = new(0, line_at(103, 1));
+      fresh.not_before = start + 1;
+      l2.post_commit(commit);
+      l2.post_spill(fresh);
+      l2.drained.delete();
+      l2.wait_commit(commit);
+      wait_quiet();
+      void'(report.end_case(l2.abort_taken == start && commit.accepted == start + 1 && fresh.accepted == start + 1
+                            && commit.lines == 1 && l2.drained.size() == 1 && l2.drained[0].addr == fresh.addr,
+                            $sformatf("abort in %0d, commit in %0d, spill in %0d, %0d lines", l2.abort_taken,
+                                      commit.accepted, fresh.accepted, commit.lines)));
+    endtask
+
+    task automatic run_model_traces();
+      abort_in_commit_cycle();
+      abort_cycle_before_commit();
+    endtask
+
+  endclass
+
+endpackage

@@ -1,0 +1,173 @@
+// Scoreboard of the snoop port: one response per request, in order, five cycles later, within the model's bounds
+package tmob_tb_snoop_check_pkg;
+  import tmob_tb_pkg::*;
+  import tmob_ref_pkg::*;
+  import tmob_tb_log_pkg::*;
+  import tmob_tb_l2_check_pkg::*;
+
+  typedef struct {
+    longint accepted;
+    line_t  addr;
+    bit [1:0] sig_hit;
+    bit     spill_busy;
+    bit     tags_maybe;
+    bit     judged;
+    bit     late;
+    bit [1:0] low;
+    bit [1:0] high;
+  } snoop_t;
+
+  class tmob_snoop_check;
+    localparam int LATENCY = 5;
+    localparam int GIVE_UP = 24;
+
+    tmob_ref      model;
+    tmob_log      log;
+    tmob_report   report;
+    tmob_l2_check l2;
+    snoop_t       waiting[$];
+    longint       answered = 0;
+    longint       conflicts = 0;
+    longint       exact_answers = 0;
+
+    function new(tmob_ref model, tmob_log log, tmob_report report, tmob_l2_check l2);
+      this.model = model;
+      this.log = log;
+      this.report = report;
+      this.l2 = l2;
+    endfunction
+
+    // S2: signatures as they stand in c + 2
+    function void read_signatures(ref snoop_t snoop);
+      for (int t = 0; t < 2; t++)
+        snoop.sig_hit[t] = !model.ctrl[1] || model.signature_hit(t, snoop.addr);
+    endfunction
+
+    // Tags in S2: surely taken by a spill in P1 or P2 that goes on,
+    // perhaps taken by one that an abort dropped or by an active commit
+    function void tag_use(ref snoop_t snoop);
+      spill_record_t spill;
+      snoop.spill_busy = 0;
+      snoop.tags_maybe = l2.commit_busy[(snoop.accepted + 2) % l2.HISTORY];
+      for (longint p = snoop.accepted; p <= snoop.accepted + 1; p++) begin
+        spill = l2.spill_at(p);
+        if (spill.taken && !spill.dropped)
+          snoop.spill_busy = 1;
+        if (spill.taken && spill.dropped)
+          snoop.tags_maybe = 1;
+      end
+    endfunction
+
+    // A spill of the thread to the line taken in c or c + 1, unless an
+    // abort sampled by c + 2 dropped it
+    function bit in_flight(snoop_t snoop, bit thread);
+      spill_record_t spill;
+      bit aborted;
+      for (longint p = snoop.accepted; p <= snoop.accepted + 1; p++) begin
+        spill = l2.spill_at(p);
+        if (spill.taken && spill.thread == thread && spill.addr == snoop.addr) begin
+          aborted = 0;
+          for (longint a = p; a <= snoop.accepted + 2; a++)
+            if (l2.aborted_at(a, thread))
+              aborted = 1;
+          if (!aborted)
+            return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // S3: bounds of the answer from the valid bits at the start of S3
+    function void judge(ref snoop_t snoop, longint n);
+      bit present;
+      bit exact;
+      bit flight;
+      longint excluded;
+      tag_use(snoop);
+      for (int t = 0; t < 2; t++) begin
+        // A line written in c + 2 by a spill that an abort in c + 2
+        // removes counts as dropped in flight, not as present.
+        excluded = l2.aborted_at(snoop.accepted + 2, t) ? snoop.accepted : -2;
+        present = model.present(t, snoop.addr, excluded);
+        exact = model.tag_match(t, snoop.addr);
+        flight = in_flight(snoop, t);
+        if (snoop.spill_busy) begin
+          snoop.low[t] = present | flight | snoop.sig_hit[t];
+          snoop.high[t] = snoop.sig_hit[t] | flight;
+        end else if (snoop.tags_maybe) begin
+          snoop.low[t] = present | flight | (snoop.sig_hit[t] & exact);
+          snoop.high[t] = snoop.sig_hit[t] | flight;
+        end else begin
+          snoop.low[t] = (snoop.sig_hit[t] & exact) | flight;
+          snoop.high[t] = snoop.low[t];
+          if (present && !snoop.low[t])
+            report.error(n, $sformatf("model: line %h of thread %0d present without a signature hit", snoop.addr, t));
+        end
+        if (snoop.low[t] && !snoop.high[t])
+          report.error(n, $sformatf("model: snoop of %h must and must not conflict for thread %0d", snoop.addr, t));
+      end
+      snoop.judged = 1;
+    endfunction
+
+    function void check(longint n);
+      port_sample_t s = log.at(n);
+      snoop_t snoop;
+      bit [1:0] conflict;
+
+      if (log.core_reset(n)) begin
+        waiting.delete();
+        return;
+      end
+
+      if (s.snoop_valid && s.snoop_ready) begin
+        snoop.accepted = n;
+        snoop.addr = s.snoop_addr;
+        snoop.judged = 0;
+        snoop.late = 0;
+        waiting.push_back(snoop);
+      end
+
+      foreach (waiting[i]) begin
+        if (waiting[i].accepted == n - 2)
+          read_signatures(waiting[i]);
+        if (waiting[i].accepted == n - 3)
+          judge(waiting[i], n);
+      end
+
+      if (s.rsp_valid) begin
+        if (waiting.size() == 0 || waiting[0].accepted == n) begin
+          report.error(n, "snoop response without a request");
+        end else begin
+          snoop = waiting.pop_front();
+          report.maximum("snoop_latency", n - snoop.accepted);
+          conflict = s.rsp_conflict;
+          answered++;
+          if (conflict != 0)
+            conflicts++;
+          if (n - snoop.accepted != LATENCY)
+            report.error(n, $sformatf("snoop of %h taken in %0d answered after %0d cycles", snoop.addr,
+                                      snoop.accepted, n - snoop.accepted));
+          if (snoop.judged) begin
+            if (snoop.low == snoop.high)
+              exact_answers++;
+            if ((snoop.low & ~conflict) != 0)
+              report.error(n, $sformatf("false clear: snoop of %h taken in %0d answered %b, must be at least %b",
+                                        snoop.addr, snoop.accepted, conflict, snoop.low));
+            if ((conflict & ~snoop.high) != 0)
+              report.error(n, $sformatf("conflict without cause: snoop of %h taken in %0d answered %b, at most %b",
+                                        snoop.addr, snoop.accepted, conflict, snoop.high));
+          end
+        end
+      end
+
+      if (waiting.size() != 0 && waiting[0].accepted + LATENCY < n && !waiting[0].late) begin
+        report.error(n, $sformatf("no response to the snoop of %h taken in %0d", waiting[0].addr, waiting[0].accepted));
+        waiting[0].late = 1;
+      end
+      if (waiting.size() != 0 && waiting[0].accepted + GIVE_UP < n)
+        void'(waiting.pop_front());
+    endfunction
+
+  endclass
+
+endpackage
