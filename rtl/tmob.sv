@@ -154,7 +154,6 @@ module tmob #(
   logic [1:0]                  thread_clear;
   logic [1:0]                  signature_clear;
   logic [1:0]                  signature_wipe;
-  logic [1:0]                  thread_busy;
   logic [1:0]                  signature_nonempty;
   logic [1:0]                  signature_set;
   logic [3:0][INDEX_WIDTH-1:0] signature_index;
@@ -177,9 +176,10 @@ module tmob #(
   logic [3:0]                  tag_exact;
   logic [48:0]                 drain_tag_stored;
 
-  logic                        state_read_spill;
+  logic                        state_read_spill_next;
+  logic [6:0]                  spill_state_read_set_next;
   logic [6:0]                  spill_state_set;
-  logic [6:0]                  snoop_state_set;
+  logic [6:0]                  snoop_state_set_next;
   logic [3:0]                  state_write_way;
   logic                        state_write_thread;
   logic [3:0]                  state_valid;
@@ -230,7 +230,6 @@ module tmob #(
     .drain_held              (drain_held),
     .spill_kill              (spill_kill),
     .overflow_clear          (thread_clear),
-    .thread_busy             (thread_busy),
     .signature_nonempty      (signature_nonempty),
     .signature_set           (signature_set),
     .signature_index         (signature_index),
@@ -244,7 +243,8 @@ module tmob #(
     .tag_match               (tag_match),
     .tag_ambiguous           (tag_ambiguous),
     .tag_exact               (tag_exact),
-    .state_read              (state_read_spill),
+    .state_read_next         (state_read_spill_next),
+    .state_read_set_next     (spill_state_read_set_next),
     .state_set               (spill_state_set),
     .state_write_way         (state_write_way),
     .state_write_thread      (state_write_thread),
@@ -287,7 +287,7 @@ module tmob #(
     .tag_busy          (tag_busy),
     .tag_match         (tag_match),
     .tag_ambiguous     (tag_ambiguous),
-    .state_set         (snoop_state_set),
+    .state_set_next    (snoop_state_set_next),
     .state_valid       (state_valid),
     .state_owner       (state_owner),
     .inflight_valid    (inflight_valid),
@@ -359,9 +359,9 @@ module tmob #(
     .drain_clear       (drain_clear),
     .drain_clear_entry (drain_clear_entry),
     .thread_clear      (thread_clear),
-    .read_spill        (state_read_spill),
-    .spill_read_set    (spill_state_set),
-    .snoop_read_set    (snoop_state_set),
+    .read_spill_next     (state_read_spill_next),
+    .spill_read_set_next (spill_state_read_set_next),
+    .snoop_read_set_next (snoop_state_set_next),
     .read_valid        (state_valid),
     .read_owner        (state_owner),
     .search_start      (search_start),
@@ -410,7 +410,6 @@ module tmob #(
     .signature_wipe           (signature_wipe),
     .drain_clear              (drain_clear),
     .drain_clear_entry        (drain_clear_entry),
-    .thread_busy              (thread_busy),
     .overflow                 (overflow),
     .search_start             (search_start),
     .search_any               (search_any),

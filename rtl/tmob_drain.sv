@@ -41,7 +41,6 @@ module tmob_drain (
   output logic [1:0]   signature_wipe,
   output logic         drain_clear,
   output logic [8:0]   drain_clear_entry,
-  input  logic [1:0]   thread_busy,
   input  logic [1:0]   overflow,
 
   // Entry search
@@ -92,8 +91,7 @@ module tmob_drain (
   logic       commit_handshake;
   logic       waiting_q;
   logic       was_active_q;
-  logic [1:0] busy_q;
-  logic [1:0] busy_2q;
+  logic       spill_busy_q;
   logic [1:0] cleared_q;
   logic       start_ok;
   logic       fail_start;
@@ -104,9 +102,10 @@ module tmob_drain (
 
   assign commit_handshake = l2_commit_valid & !commit_active_q;
 
-  // The search summaries lag the valid flops by a cycle, and a spill's valid bit lands a
-  // cycle after its P2, so we wait until the thread's spills and clears are that far behind.
-  assign start_ok = waiting_q & !thread_busy[commit_thread_q] & !busy_q[commit_thread_q] & !busy_2q[commit_thread_q] & !cleared_q[commit_thread_q];
+  // The search summaries lag the valid flops by a cycle, so we start once no spill has held
+  // the arrays for two cycles and the thread was not cleared in the last one. Waiting for
+  // the other thread's spills too keeps this decision on flops, and costs a few cycles at most.
+  assign start_ok = waiting_q & !spill_busy & !spill_busy_q & !cleared_q[commit_thread_q];
   assign fail_start = start_ok & overflow[commit_thread_q];
   assign empty_start = start_ok & !overflow[commit_thread_q] & !search_any;
   assign search_start = start_ok & !overflow[commit_thread_q] & search_any;
@@ -130,14 +129,15 @@ module tmob_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (commit_handshake) begin
+    if (core_reset) begin
+      commit_thread_q <= 1'b0;
+    end else if (commit_handshake) begin
       commit_thread_q <= l2_commit_thread;
     end
   end
 
   always_ff @(posedge clk) begin
-    busy_q <= thread_busy;
-    busy_2q <= busy_q;
+    spill_busy_q <= spill_busy;
     cleared_q <= thread_clear;
   end
 
@@ -174,7 +174,18 @@ module tmob_drain (
 
   assign abort_ignored = abort_q & commit_busy_last & (commit_thread_q == abort_thread_q);
   assign abort_now = abort_q & !abort_ignored;
-  assign protocol_error_event = abort_ignored;
+
+  logic protocol_error_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      protocol_error_q <= 1'b0;
+    end else begin
+      protocol_error_q <= abort_ignored;
+    end
+  end
+
+  assign protocol_error_event = protocol_error_q;
 
   for (genvar t = 0; t < 2; t++) begin : g_clear
     logic own_commit;
@@ -376,15 +387,21 @@ module tmob_drain (
     end
   end
 
+  // The flags are reset so that the port shows no unknown control bit before the first line.
   tmob_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (out_load | core_reset),
     .scan_en   (scan_en),
     .gated_clk (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_q <= out_next;
+    if (core_reset) begin
+      out_q.last <= 1'b0;
+      out_q.poison <= 1'b0;
+    end else begin
+      out_q <= out_next;
+    end
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_skid

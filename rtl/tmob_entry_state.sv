@@ -1,8 +1,8 @@
 // Valid and owning-thread flops of the 512 entries, with the drain's search.
 // A spill's write from P2 lands here a cycle later, abort and failed commit clear a thread's
 // lines in one cycle, and the drain's handshake clears its own entry. The search walks the
-// committing thread's lines in entry order, one a cycle: it fetches the next non-empty
-// 16-entry group from registered group summaries while the picker sends the current one.
+// committing thread's lines in entry order, one a cycle: from registered group summaries it
+// finds and then fetches the next non-empty 16-entry group while the picker sends the current one.
 
 module tmob_entry_state (
   input  logic        clk,
@@ -21,10 +21,10 @@ module tmob_entry_state (
   // Gang clear by thread
   input  logic [1:0]  thread_clear,
 
-  // Set read for the spill's P2 or the snoop's S3
-  input  logic        read_spill,
-  input  logic [6:0]  spill_read_set,
-  input  logic [6:0]  snoop_read_set,
+  // Set read for the spill's P2 or the snoop's S3, chosen a cycle ahead
+  input  logic        read_spill_next,
+  input  logic [6:0]  spill_read_set_next,
+  input  logic [6:0]  snoop_read_set_next,
   output logic [3:0]  read_valid,
   output logic [3:0]  read_owner,
 
@@ -109,12 +109,17 @@ module tmob_entry_state (
     assign owner_bits[s] = owner_q;
   end
 
-  // Set read
-  logic [6:0] read_set;
+  // Set read. A spill's P2 and a snoop's S3 that needs the flops never fall in one cycle,
+  // because a spill in P1 keeps the snoop from reading the tags. We register the set a cycle
+  // ahead so that the wide read multiplexer starts from flops.
+  logic [6:0] read_set_q;
 
-  assign read_set = read_spill ? spill_read_set : snoop_read_set;
-  assign read_valid = valid_bits[read_set];
-  assign read_owner = owner_bits[read_set];
+  always_ff @(posedge clk) begin
+    read_set_q <= read_spill_next ? spill_read_set_next : snoop_read_set_next;
+  end
+
+  assign read_valid = valid_bits[read_set_q];
+  assign read_owner = owner_bits[read_set_q];
 
   logic [511:0] valid_bits_flat;
   logic [511:0] owner_bits_flat;
@@ -125,10 +130,8 @@ module tmob_entry_state (
   end
 
   // Group summaries of both threads, so that a commit can search in its first cycle
-  logic [511:0]     eligible;
   logic [1:0][31:0] summary_q;
-
-  assign eligible = valid_bits_flat & (search_thread ? owner_bits_flat : ~owner_bits_flat);
+  logic [31:0]      summary;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 32; g++) begin
@@ -137,24 +140,23 @@ module tmob_entry_state (
     end
   end
 
-  assign search_any = |summary_q[search_thread];
+  assign summary = summary_q[search_thread];
+  assign search_any = |summary;
 
-  // Group search
+  // Group search, first step: the lowest non-empty group above the last one found
   logic        searching_q;
   logic [31:0] search_mask_q;
   logic [31:0] group_request;
   logic [31:0] group_first;
   logic [31:0] group_above;
   logic        group_found;
-  logic        fetched_valid_q;
-  logic [4:0]  fetched_group_q;
-  logic [15:0] fetched_mask_q;
+  logic        found_valid_q;
+  logic [31:0] found_group_q;
+  logic        find_load;
   logic        fetch_load;
-  logic        fetch_take;
-  logic [4:0]  group_index;
-  logic [15:0] group_mask;
 
-  assign group_request = (searching_q | search_start) ? (summary_q[search_thread] & (search_start ? '1 : search_mask_q)) : '0;
+  // The mask rests at all ones between searches, so a new search needs no select here.
+  assign group_request = summary & search_mask_q;
 
   tmob_find_first #(.WIDTH(32)) u_group_first (
     .request (group_request),
@@ -163,27 +165,59 @@ module tmob_entry_state (
   );
 
   assign group_found = |group_request;
-
-  always_comb begin
-    group_index = '0;
-    group_mask = '0;
-    for (int g = 0; g < 32; g++) begin
-      if (group_first[g]) begin
-        group_index = group_index | 5'(g);
-        group_mask = group_mask | eligible[16*g +: 16];
-      end
-    end
-  end
-
-  assign fetch_load = (searching_q | search_start) & (!fetched_valid_q | fetch_take);
+  assign find_load = (searching_q | search_start) & (!found_valid_q | fetch_load);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       searching_q <= 1'b0;
+      found_valid_q <= 1'b0;
+      search_mask_q <= '1;
+    end else if (find_load) begin
+      searching_q <= group_found;
+      found_valid_q <= group_found;
+      search_mask_q <= group_found ? group_above : '1;
+    end else if (fetch_load) begin
+      found_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (find_load) begin
+      found_group_q <= group_first;
+    end
+  end
+
+  // Group search, second step: fetch the found group's entries
+  logic        fetched_valid_q;
+  logic [4:0]  fetched_group_q;
+  logic [15:0] fetched_mask_q;
+  logic        fetch_take;
+  logic [4:0]  group_index;
+  logic [15:0] group_valid;
+  logic [15:0] group_owner;
+  logic [15:0] group_mask;
+
+  always_comb begin
+    group_index = '0;
+    group_valid = '0;
+    group_owner = '0;
+    for (int g = 0; g < 32; g++) begin
+      if (found_group_q[g]) begin
+        group_index = group_index | 5'(g);
+        group_valid = group_valid | valid_bits_flat[16*g +: 16];
+        group_owner = group_owner | owner_bits_flat[16*g +: 16];
+      end
+    end
+  end
+
+  assign group_mask = group_valid & (search_thread ? group_owner : ~group_owner);
+  assign fetch_load = found_valid_q & (!fetched_valid_q | fetch_take);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
       fetched_valid_q <= 1'b0;
     end else if (fetch_load) begin
-      searching_q <= group_found;
-      fetched_valid_q <= group_found;
+      fetched_valid_q <= 1'b1;
     end else if (fetch_take) begin
       fetched_valid_q <= 1'b0;
     end
@@ -191,7 +225,6 @@ module tmob_entry_state (
 
   always_ff @(posedge clk) begin
     if (fetch_load) begin
-      search_mask_q <= group_above;
       fetched_group_q <= group_index;
       fetched_mask_q <= group_mask;
     end
@@ -234,7 +267,7 @@ module tmob_entry_state (
 
   assign candidate_valid = current_valid_q | fetched_valid_q;
   assign candidate_entry = {source_group, bit_index};
-  assign candidate_last = rest_empty & !(current_valid_q & fetched_valid_q) & !(searching_q & group_found);
+  assign candidate_last = rest_empty & !(current_valid_q & fetched_valid_q) & !found_valid_q & !(searching_q & group_found);
 
   assign take_current = candidate_take & current_valid_q;
   assign take_fetched = candidate_take & !current_valid_q;

@@ -35,8 +35,8 @@ module tmob_snoop #(
   input  logic [3:0]                  tag_match,
   input  logic [3:0]                  tag_ambiguous,
 
-  // Entry state read in S3
-  output logic [6:0]                  state_set,
+  // Entry state read in S3, set given in S2
+  output logic [6:0]                  state_set_next,
   input  logic [3:0]                  state_valid,
   input  logic [3:0]                  state_owner,
 
@@ -117,6 +117,7 @@ module tmob_snoop #(
 
   assign tag_read = s2_valid_q & (|signature_hit);
   assign tag_read_set = s2_set_q;
+  assign state_set_next = s2_set_q;
   assign tag_lookup = {s2_check_q, s2_addr_q};
 
   assign inflight_match = inflight_valid & (inflight_addr == s2_addr_q);
@@ -124,7 +125,6 @@ module tmob_snoop #(
   logic       s3_valid_q;
   logic [1:0] s3_signature_hit_q;
   logic       s3_busy_q;
-  logic [6:0] s3_set_q;
   logic [1:0] s3_inflight_q;
   logic       s3_inflight_p1_q;
 
@@ -139,7 +139,6 @@ module tmob_snoop #(
   always_ff @(posedge clk) begin
     s3_signature_hit_q <= signature_hit;
     s3_busy_q <= tag_busy;
-    s3_set_q <= s2_set_q;
     s3_inflight_q[0] <= inflight_match & !inflight_thread;
     s3_inflight_q[1] <= inflight_match & inflight_thread;
     s3_inflight_p1_q <= inflight_in_p1;
@@ -151,7 +150,6 @@ module tmob_snoop #(
   logic [1:0] inflight_live;
   logic [1:0] conflict;
 
-  assign state_set = s3_set_q;
   assign near = state_valid & (tag_match | tag_ambiguous);
   assign exact[0] = |(near & ~state_owner);
   assign exact[1] = |(near & state_owner);
@@ -172,15 +170,14 @@ module tmob_snoop #(
     if (core_reset) begin
       s4_valid_q <= 1'b0;
       s5_valid_q <= 1'b0;
+      s4_conflict_q <= 2'b00;
+      s5_conflict_q <= 2'b00;
     end else begin
       s4_valid_q <= s3_valid_q;
       s5_valid_q <= s4_valid_q;
+      s4_conflict_q <= s3_valid_q ? conflict : 2'b00;
+      s5_conflict_q <= s4_conflict_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_conflict_q <= conflict;
-    s5_conflict_q <= s4_conflict_q;
   end
 
   assign response_valid = s5_valid_q;

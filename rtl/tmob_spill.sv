@@ -35,7 +35,6 @@ module tmob_spill #(
   input  logic                        drain_held,
   input  logic [1:0]                  spill_kill,
   input  logic [1:0]                  overflow_clear,
-  output logic [1:0]                  thread_busy,
 
   // Signatures
   input  logic [1:0]                  signature_nonempty,
@@ -55,7 +54,8 @@ module tmob_spill #(
   input  logic [3:0]                  tag_exact,
 
   // Entry state
-  output logic                        state_read,
+  output logic                        state_read_next,
+  output logic [6:0]                  state_read_set_next,
   output logic [6:0]                  state_set,
   output logic [3:0]                  state_write_way,
   output logic                        state_write_thread,
@@ -227,7 +227,8 @@ module tmob_spill #(
   assign tag_write_set = set_q;
   assign tag_write_word = {check_q, addr_q};
 
-  assign state_read = p2_q;
+  assign state_read_next = p1_q;
+  assign state_read_set_next = set_p1;
   assign state_set = set_q;
   assign state_write_way = write_way;
   assign state_write_thread = thread_q;
@@ -315,10 +316,9 @@ module tmob_spill #(
   assign overflow_event = overflow_event_q;
   assign protocol_error_event = protocol_error_q;
 
-  // Spill in flight, for the snoop until aborted and for the commit start until placed
+  // Spill in flight, for the snoop until an abort drops it
   logic p1_unkilled;
   logic p2_unkilled;
-  logic pending;
 
   assign p1_unkilled = p1_q & !kill_p1;
   assign p2_unkilled = p2_q & !killed_q & !spill_kill[thread_q];
@@ -328,8 +328,5 @@ module tmob_spill #(
   assign inflight_thread = thread_q;
   assign inflight_addr = addr_q;
 
-  assign pending = (p1_unkilled & !protocol_p1) | (p2_unkilled & !protocol_q);
-  assign thread_busy[0] = pending & !thread_q;
-  assign thread_busy[1] = pending & thread_q;
 
 endmodule

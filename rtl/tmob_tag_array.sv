@@ -67,7 +67,9 @@ module tmob_tag_array (
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic enable;
 
-    assign enable = spill_read | spill_write_way[w] | (drain_read & (drain_read_entry[1:0] == w[1:0])) | snoop_grant;
+    // Every way is enabled through P2 so that only the write enable waits for the compare.
+    // The extra reads are harmless, because nobody uses tag read data in the cycle after P2.
+    assign enable = spill_read | spill_write_stage | (drain_read & (drain_read_entry[1:0] == w[1:0])) | snoop_grant;
 
     tmob_sram_128x64 u_tag_sram (
       .clk     (clk),
