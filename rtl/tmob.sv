@@ -198,7 +198,6 @@ module tmob #(
   logic [63:0]                 read_check;
 
   logic                        inflight_valid;
-  logic                        inflight_in_p1;
   logic                        inflight_thread;
   logic [41:0]                 inflight_addr;
 
@@ -256,7 +255,6 @@ module tmob #(
     .data_write_data         (data_write_data),
     .data_write_check        (data_write_check),
     .inflight_valid          (inflight_valid),
-    .inflight_in_p1          (inflight_in_p1),
     .inflight_thread         (inflight_thread),
     .inflight_addr           (inflight_addr),
     .overflow                (overflow),
@@ -291,7 +289,6 @@ module tmob #(
     .state_valid       (state_valid),
     .state_owner       (state_owner),
     .inflight_valid    (inflight_valid),
-    .inflight_in_p1    (inflight_in_p1),
     .inflight_thread   (inflight_thread),
     .inflight_addr     (inflight_addr),
     .spill_kill        (spill_kill)

@@ -42,7 +42,6 @@ module tmob_snoop #(
 
   // Spill in flight
   input  logic                        inflight_valid,
-  input  logic                        inflight_in_p1,
   input  logic                        inflight_thread,
   input  logic [41:0]                 inflight_addr,
   input  logic [1:0]                  spill_kill
@@ -126,7 +125,6 @@ module tmob_snoop #(
   logic [1:0] s3_signature_hit_q;
   logic       s3_busy_q;
   logic [1:0] s3_inflight_q;
-  logic       s3_inflight_p1_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -141,7 +139,6 @@ module tmob_snoop #(
     s3_busy_q <= tag_busy;
     s3_inflight_q[0] <= inflight_match & !inflight_thread;
     s3_inflight_q[1] <= inflight_match & inflight_thread;
-    s3_inflight_p1_q <= inflight_in_p1;
   end
 
   // S3: decision
@@ -154,8 +151,9 @@ module tmob_snoop #(
   assign exact[0] = |(near & ~state_owner);
   assign exact[1] = |(near & state_owner);
 
-  // A spill that was in P1 during S2 is in P2 now and can still be dropped by an abort.
-  assign inflight_live = s3_inflight_q & ~(s3_inflight_p1_q ? spill_kill : 2'b00);
+  // An abort sampled in S2 drops the spill that was then in P1, and for the snoops it also
+  // takes back the one that was then in P2, whose line it removes a cycle later.
+  assign inflight_live = s3_inflight_q & ~spill_kill;
 
   // Busy tags answer conflict for every thread whose signature hit.
   assign conflict = (s3_signature_hit_q & (s3_busy_q ? 2'b11 : exact)) | inflight_live;

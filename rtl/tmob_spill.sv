@@ -71,7 +71,6 @@ module tmob_spill #(
 
   // Spill in flight, for the snoop
   output logic                        inflight_valid,
-  output logic                        inflight_in_p1,
   output logic                        inflight_thread,
   output logic [41:0]                 inflight_addr,
 
@@ -324,7 +323,6 @@ module tmob_spill #(
   assign p2_unkilled = p2_q & !killed_q & !spill_kill[thread_q];
 
   assign inflight_valid = p1_unkilled | p2_unkilled;
-  assign inflight_in_p1 = p1_q;
   assign inflight_thread = thread_q;
   assign inflight_addr = addr_q;
 
