@@ -347,27 +347,27 @@ module tmob #(
 
   // Valid and owner flops
   tmob_entry_state u_entry_state (
-    .clk               (clk),
-    .scan_en           (scan_en),
-    .core_reset        (core_reset_q),
-    .write_way         (state_write_way),
-    .write_set         (spill_state_set),
-    .write_thread      (state_write_thread),
-    .drain_clear       (drain_clear),
-    .drain_clear_entry (drain_clear_entry),
-    .thread_clear      (thread_clear),
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .core_reset          (core_reset_q),
+    .write_way           (state_write_way),
+    .write_set           (spill_state_set),
+    .write_thread        (state_write_thread),
+    .drain_clear         (drain_clear),
+    .drain_clear_entry   (drain_clear_entry),
+    .thread_clear        (thread_clear),
     .read_spill_next     (state_read_spill_next),
     .spill_read_set_next (spill_state_read_set_next),
     .snoop_read_set_next (snoop_state_set_next),
-    .read_valid        (state_valid),
-    .read_owner        (state_owner),
-    .search_start      (search_start),
-    .search_thread     (commit_thread),
-    .search_any        (search_any),
-    .candidate_valid   (candidate_valid),
-    .candidate_entry   (candidate_entry),
-    .candidate_last    (candidate_last),
-    .candidate_take    (candidate_take)
+    .read_valid          (state_valid),
+    .read_owner          (state_owner),
+    .search_start        (search_start),
+    .search_thread       (commit_thread),
+    .search_any          (search_any),
+    .candidate_valid     (candidate_valid),
+    .candidate_entry     (candidate_entry),
+    .candidate_last      (candidate_last),
+    .candidate_take      (candidate_take)
   );
 
   // Commit and drain

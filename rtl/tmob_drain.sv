@@ -423,7 +423,8 @@ module tmob_drain (
   end
 
   // The credit count keeps the skid buffer from overflowing.
-  skid_room: assert property (@(posedge clk) core_reset || !(skid_push && !skid_pop && (skid_count_q == 2'd3)));
+  skid_room: assert property (@(posedge clk)
+    core_reset || !(skid_push && !skid_pop && (skid_count_q == 2'd3)));
 
   assign drain_valid = out_valid_q;
   assign drain_thread = commit_thread_q;

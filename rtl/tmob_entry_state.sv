@@ -2,7 +2,8 @@
 // A spill's write from P2 lands here a cycle later, abort and failed commit clear a thread's
 // lines in one cycle, and the drain's handshake clears its own entry. The search walks the
 // committing thread's lines in entry order, one a cycle: from registered group summaries it
-// finds and then fetches the next non-empty 16-entry group while the picker sends the current one.
+// finds and then fetches the next non-empty 16-entry group while the picker sends the
+// current one.
 
 module tmob_entry_state (
   input  logic        clk,
@@ -267,7 +268,8 @@ module tmob_entry_state (
 
   assign candidate_valid = current_valid_q | fetched_valid_q;
   assign candidate_entry = {source_group, bit_index};
-  assign candidate_last = rest_empty & !(current_valid_q & fetched_valid_q) & !found_valid_q & !(searching_q & group_found);
+  assign candidate_last = rest_empty & !(current_valid_q & fetched_valid_q) & !found_valid_q
+                        & !(searching_q & group_found);
 
   assign take_current = candidate_take & current_valid_q;
   assign take_fetched = candidate_take & !current_valid_q;

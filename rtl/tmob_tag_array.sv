@@ -69,7 +69,8 @@ module tmob_tag_array (
 
     // Every way is enabled through P2 so that only the write enable waits for the compare.
     // The extra reads are harmless, because nobody uses tag read data in the cycle after P2.
-    assign enable = spill_read | spill_write_stage | (drain_read & (drain_read_entry[1:0] == w[1:0])) | snoop_grant;
+    assign enable = spill_read | spill_write_stage | snoop_grant
+                  | (drain_read & (drain_read_entry[1:0] == w[1:0]));
 
     tmob_sram_128x64 u_tag_sram (
       .clk     (clk),
