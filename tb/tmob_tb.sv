@@ -1,4 +1,74 @@
 // Top-level testbench of the overflow buffer
+
+// A snoop taken three or more cycles before the drain handshake of its
+// line answers conflict for the draining thread.
+module tmob_tb_order (tmob_tb_ports ports);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    longint      cycle;
+    logic [41:0] addr;
+    logic        thread;
+  } event_t;
+
+  event_t snoops[$];
+  event_t drains[$];
+  logic   core_reset_q = 1'b1;
+  longint checked = 0;
+  longint failures = 0;
+
+  always @(posedge ports.aclk)
+    core_reset_q <= !ports.rst_n;
+
+  initial begin
+    event_t item;
+    event_t kept[$];
+    forever begin
+      ports.wait_observe();
+      if (core_reset_q) begin
+        snoops.delete();
+        drains.delete();
+        continue;
+      end
+
+      if (ports.snoop_req_valid && ports.snoop_req_ready) begin
+        item.cycle = ports.cycle;
+        item.addr = ports.snoop_req_addr;
+        item.thread = 1'b0;
+        snoops.push_back(item);
+      end
+      if (ports.l2_drain_valid && ports.l2_drain_ready) begin
+        item.cycle = ports.cycle;
+        item.addr = ports.l2_drain_addr;
+        item.thread = ports.l2_drain_thread;
+        drains.push_back(item);
+      end
+
+      if (ports.snoop_rsp_valid === 1'b1 && snoops.size() != 0) begin
+        item = snoops.pop_front();
+        foreach (drains[i])
+          if (drains[i].addr == item.addr && drains[i].cycle >= item.cycle + 3) begin
+            checked++;
+            snoop_drain_order: assert (ports.snoop_rsp_conflict[drains[i].thread] === 1'b1)
+              else begin
+                failures++;
+                $error("snoop_drain_order: snoop of %h taken in %0d answered %b, line drained by thread %0d in %0d",
+                       item.addr, item.cycle, ports.snoop_rsp_conflict, drains[i].thread, drains[i].cycle);
+              end
+          end
+      end
+
+      kept.delete();
+      foreach (drains[i])
+        if (drains[i].cycle > ports.cycle - 8)
+          kept.push_back(drains[i]);
+      drains = kept;
+    end
+  end
+
+endmodule
+
 module tmob_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -16,7 +86,7 @@ module tmob_tb;
 
   // The checkers judge cycle n once cycle n + LAG has been observed.
   localparam int LAG = 8;
-  localparam longint CYCLE_LIMIT = 400_000;
+  localparam longint CYCLE_LIMIT = 150_000;
 
   tmob_tb_ports ports();
 

@@ -96,24 +96,8 @@ package tmob_tb_axi_check_pkg;
       if (s.unknown)
         return;
 
-      address_taken = s.awvalid && s.awready;
-      data_taken = s.wvalid && s.wready;
-      if (address_taken != data_taken)
-        report.error(n, "AW and W are not accepted together");
-      if (address_taken && data_taken) begin
-        access.edge_cycle = n + 1;
-        access.addr = s.awaddr;
-        access.data = s.wdata;
-        access.strobe = s.wstrb;
-        writes.push_back(access);
-        write_responses.push_back(model.reg_response(s.awaddr, 1));
-      end
-      if (s.arvalid && s.arready) begin
-        access.edge_cycle = n + 1;
-        access.addr = s.araddr;
-        reads.push_back(access);
-      end
-
+      // Responses first, so that a new access in the cycle of the last
+      // response is not taken as a second one outstanding.
       if (s.bvalid && s.bready) begin
         if (write_responses.size() == 0) begin
           report.error(n, "write response without a write");
@@ -129,6 +113,28 @@ package tmob_tb_axi_check_pkg;
           report.error(n, "read response without a read");
         else
           compare_read(n, s.rdata, s.rresp);
+      end
+
+      address_taken = s.awvalid && s.awready;
+      data_taken = s.wvalid && s.wready;
+      if (address_taken != data_taken)
+        report.error(n, "AW and W are not accepted together");
+      if (address_taken && data_taken) begin
+        if (write_responses.size() != 0)
+          report.error(n, "a write is accepted while the response of the one before is owed");
+        access.edge_cycle = n + 1;
+        access.addr = s.awaddr;
+        access.data = s.wdata;
+        access.strobe = s.wstrb;
+        writes.push_back(access);
+        write_responses.push_back(model.reg_response(s.awaddr, 1));
+      end
+      if (s.arvalid && s.arready) begin
+        if (reads.size() != 0 || read_values.size() != 0)
+          report.error(n, "a read is accepted while the response of the one before is owed");
+        access.edge_cycle = n + 1;
+        access.addr = s.araddr;
+        reads.push_back(access);
       end
     endfunction
 

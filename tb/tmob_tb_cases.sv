@@ -25,6 +25,7 @@ package tmob_tb_cases_pkg;
     bit     traffic_on = 0;
     line_t  traffic_lines[2][$];
     int     spill_percent = 40;
+    bit [1:0] spill_threads = 2'b11;
     int     commit_percent = 1;
     int     abort_percent = 1;
     int     flip_percent = 0;
@@ -51,6 +52,16 @@ package tmob_tb_cases_pkg;
     // Drives rst_n low at the drive point of the next cycle of the given
     // parity (0: even, an aclk edge; 1: odd). Returns R, the first cycle
     // of the core reset.
+    // Drives rst_n low at the drive point of the given cycle, so that R
+    // is that cycle plus one (odd) or two (even).
+    task automatic assert_core_reset_at(longint cycle, output longint first);
+      do
+        ports.wait_drive();
+      while (ports.cycle < cycle);
+      ports.rst_n = 1'b0;
+      first = ports.cycle + (ports.cycle % 2 == 1 ? 1 : 2);
+    endtask
+
     task automatic assert_core_reset(int parity, output longint first);
       ports.wait_drive();
       if (ports.cycle % 2 != parity)
@@ -101,7 +112,7 @@ package tmob_tb_cases_pkg;
     task automatic wait_quiet(int limit = 6000);
       for (int i = 0; i < limit; i++) begin
         if (l2.spills.size() == 0 && l2.commits.size() == 0 && l2.running == null
-            && axi.writes.size() == 0 && axi.reads.size() == 0 && axi.write_active == null && axi.read_active == null
+            && axi.idle()
             && snoop.requests.size() == 0)
           break;
         ports.wait_sync();
@@ -163,6 +174,8 @@ package tmob_tb_cases_pkg;
       int index;
       line_t addr;
       thread = chance(50);
+      if (spill_threads != 2'b11)
+        thread = spill_threads[1];
       index = random_below(traffic_lines[thread].size());
       addr = traffic_lines[thread][index];
       if (chance(10)) begin
@@ -207,12 +220,12 @@ package tmob_tb_cases_pkg;
         end
         if (!l2.abort_request && chance(abort_percent))
           l2.post_abort(chance(50));
-        if (axi.reads.size() == 0 && axi.read_active == null && chance(axi_percent)) begin
+        if (axi.reads.size() == 0 && chance(axi_percent)) begin
           addr = random_register();
           access = new(0, addr);
           axi.post(access);
         end
-        if (axi.writes.size() == 0 && axi.write_active == null && chance(axi_percent * axi_write_percent / 100)) begin
+        if (axi.writes.size() == 0 && chance(axi_percent * axi_write_percent / 100)) begin
           addr = random_register();
           data = random32();
           strobe = 4'(random32());

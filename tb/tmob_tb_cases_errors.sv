@@ -29,6 +29,44 @@ package tmob_tb_cases_errors_pkg;
       ports.wait_cycles(4);
     endtask
 
+    // Four lines in each of 49 sets, one per way, with the stored tag of
+    // each line flipped in the given number of bits, spread over all 49
+    // bit positions of every way. Each line is snooped and spilled again.
+    task automatic tag_sweep(bit thread, int bits, int first_set, output int answered);
+      spill_item spill;
+      spill_item again[$];
+      snoop_item probes[$];
+      snoop_item probe;
+      bit [63:0] flip;
+      for (int set = 0; set < 49; set++)
+        for (int way = 0; way < 4; way++) begin
+          spill = new(thread, line_at(first_set + set, 40 + way));
+          flip = '0;
+          for (int k = 0; k < bits; k++)
+            flip[(set + 13 * way + 17 * k) % 49] = 1'b1;
+          spill.tag_flip = flip;
+          l2.post_spill(spill);
+          spill = new(thread, spill.addr);
+          again.push_back(spill);
+        end
+      l2.wait_spills_taken();
+      ports.wait_cycles(4);
+      foreach (again[i]) begin
+        probe = new(again[i].addr);
+        probes.push_back(probe);
+        snoop.post(probe);
+      end
+      for (int i = 0; i < 400 && probe.answered < 0; i++)
+        ports.wait_sync();
+      foreach (again[i])
+        l2.post_spill(again[i]);
+      l2.wait_spills_taken();
+      answered = 0;
+      foreach (probes[i])
+        if (probes[i].conflict[thread])
+          answered++;
+    endtask
+
     // One flipped tag bit: the snoop still finds the line, a re-spill
     // overwrites it, and the drain corrects the tag of another line.
     task automatic tag_one_bit();
@@ -37,7 +75,11 @@ package tmob_tb_cases_errors_pkg;
       spill_item again;
       snoop_item probe;
       commit_item commit;
+      commit_item swept;
       bit [31:0] corrected;
+      bit [31:0] sweep_corrected;
+      bit drained_right;
+      int answered;
       report.begin_case("tag_one_bit");
       clear_counters();
       spill_flipped(0, line_at(11, 1), 64'h1 << 5, 0, 0, kept);
@@ -47,11 +89,18 @@ package tmob_tb_cases_errors_pkg;
       l2.drained.delete();
       commit_lines(0, commit);
       read_register(ADDR_COUNTER0 + 12'h08, corrected);
+      drained_right = l2.drained.size() == 2 && l2.drained[0].addr == kept.addr && l2.drained[1].addr == hit.addr
+                      && l2.drained[1].data == again.data && !l2.drained[0].poison && !l2.drained[1].poison;
+
+      clear_counters();
+      tag_sweep(0, 1, 60, answered);
+      commit_lines(0, swept);
+      read_register(ADDR_COUNTER0 + 12'h08, sweep_corrected);
       wait_quiet();
-      void'(report.end_case(commit.lines == 2 && probe.conflict == 2'b01 && corrected == 2 && l2.drained.size() == 2
-                            && l2.drained[0].addr == kept.addr && l2.drained[1].addr == hit.addr
-                            && l2.drained[1].data == again.data && !l2.drained[0].poison && !l2.drained[1].poison,
-                            $sformatf("%0d lines, answer %b, TAG_CORRECTED %0d", commit.lines, probe.conflict, corrected)));
+      void'(report.end_case(commit.lines == 2 && probe.conflict == 2'b01 && corrected == 2 && drained_right
+                            && answered == 196 && swept.lines == 196 && sweep_corrected == 196,
+                            $sformatf("%0d lines, answer %b, TAG_CORRECTED %0d; sweep: %0d conflicts, %0d lines, TAG_CORRECTED %0d",
+                                      commit.lines, probe.conflict, corrected, answered, swept.lines, sweep_corrected)));
     endtask
 
     // Two flipped tag bits: the drain poisons the line and sends the
@@ -65,6 +114,10 @@ package tmob_tb_cases_errors_pkg;
       commit_item failed;
       bit [31:0] uncorrectable;
       bit [31:0] drops;
+      bit [31:0] sweep_uncorrectable;
+      int answered;
+      int far;
+      commit_item swept;
       line_t stored;
       report.begin_case("tag_two_bits");
       clear_counters();
@@ -78,13 +131,23 @@ package tmob_tb_cases_errors_pkg;
       commit_lines(0, failed);
       read_register(ADDR_COUNTER0 + 12'h0C, uncorrectable);
       read_register(ADDR_COUNTER0 + 12'h10, drops);
+
+      // Two bits in every way: re-spills are dropped. Three bits: the
+      // stored tags no longer match, and the full sets drop the re-spills.
+      clear_counters();
+      tag_sweep(1, 2, 60, answered);
+      commit_lines(1, swept);
+      read_register(ADDR_COUNTER0 + 12'h0C, sweep_uncorrectable);
+      tag_sweep(0, 3, 10, far);
+      clean_up();
       wait_quiet();
       void'(report.end_case(drain.lines == 1 && l2.drained.size() == 1 && l2.drained[0].poison
                             && l2.drained[0].addr == stored && probe.conflict == 2'b01 && failed.fail
-                            && failed.lines == 0 && uncorrectable == 2 && drops == 1,
-                            $sformatf("poisoned line at %h, answer %b, fail %0b, TAG_UNCORRECTABLE %0d, OVERFLOW_DROPS %0d",
+                            && failed.lines == 0 && uncorrectable == 2 && drops == 1
+                            && answered == 196 && swept.fail && sweep_uncorrectable == 196,
+                            $sformatf("poisoned line at %h, answer %b, fail %0b, TAG_UNCORRECTABLE %0d, OVERFLOW_DROPS %0d; sweep: %0d conflicts, fail %0b, TAG_UNCORRECTABLE %0d",
                                       l2.drained.size() ? l2.drained[0].addr : 0, probe.conflict, failed.fail,
-                                      uncorrectable, drops)));
+                                      uncorrectable, drops, answered, swept.fail, sweep_uncorrectable)));
     endtask
 
     task automatic data_one_bit();

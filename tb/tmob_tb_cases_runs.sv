@@ -74,17 +74,19 @@ package tmob_tb_cases_runs_pkg;
       longint spills_before = l2.spills_taken;
       longint answers_before = snoop.conflict_count;
       report.begin_case(name);
-      make_traffic_lines(10, 6);
+      make_traffic_lines(24, 3);
       flip_percent = flips;
       snoop.stream = 1;
       l2.drain_mode = DRAIN_RANDOM;
       axi.bready_percent = 80;
       axi.rready_percent = 80;
+      axi.overlap = 1;
       traffic(cycles);
       snoop.stream = 0;
       l2.drain_mode = DRAIN_READY;
       axi.bready_percent = 100;
       axi.rready_percent = 100;
+      axi.overlap = 0;
       wait_quiet();
       commit_lines(0, commit);
       commit_lines(1, commit);
@@ -107,31 +109,62 @@ package tmob_tb_cases_runs_pkg;
     endtask
 
     // Core reset in mid-traffic with AXI accesses pending; rst_n falls
-    // and rises on clk cycles of the given parity against aclk.
+    // and rises on clk cycles of the given parity against aclk. One line
+    // in every set finds a valid bit that the reset fails to clear. The
+    // reset starts in the cycle of a done pulse (parity 0), or while the
+    // L2 holds a drained line back (parity 1).
     task automatic reset_phase(string name, int parity);
       axi_item write;
       axi_item read;
       longint first;
       longint after;
+      longint release_at;
       longint spills_before;
+      spill_item spill;
       commit_item commit;
+      commit_item held;
       report.begin_case(name);
       make_traffic_lines(8, 6);
+      for (int set = 0; set < 128; set++) begin
+        spill = new(set % 2, line_at(set, 500));
+        l2.post_spill(spill);
+      end
       snoop.stream = 1;
       l2.drain_mode = DRAIN_RANDOM;
       axi_percent = 0;
       fork
         traffic(100000);
       join_none
-      ports.wait_cycles(400 + random_below(40));
+      ports.wait_cycles(500 + random_below(40));
+
+      // Thread 0 keeps one line, committed and held at the drain port
+      commit_percent = 0;
+      spill_threads = 2'b10;
+      for (int i = 0; i < 400 && (l2.running != null || l2.commits.size() != 0); i++)
+        ports.wait_sync();
+      l2.post_abort(0);
+      ports.wait_cycles(4);
+      l2.spill_line(0, line_at(9, 600), spill);
+      l2.drain_mode = DRAIN_HOLD;
+      held = new(0);
+      l2.post_commit(held);
+      for (int i = 0; i < 40 && ports.l2_drain_valid !== 1'b1; i++)
+        ports.wait_sync();
+      release_at = ports.cycle + 7 - (ports.cycle % 2);
+      if (parity == 0)
+        l2.drain_release = release_at;
       write = new(1, ADDR_CTRL, 32'h1);
       read = new(0, ADDR_COUNTER0 + 12'h10);
       axi.post(write);
       axi.post(read);
-      assert_core_reset(parity, first);
+      assert_core_reset_at(parity == 0 ? release_at - 1 : release_at, first);
       ports.wait_cycles(6);
       release_core_reset(parity, after);
       l2.forget_commit();
+      l2.drain_mode = DRAIN_RANDOM;
+      l2.drain_release = -1;
+      commit_percent = 1;
+      spill_threads = 2'b11;
       spills_before = l2.spills_taken;
       ports.wait_cycles(300);
       stop_traffic();
@@ -143,9 +176,10 @@ package tmob_tb_cases_runs_pkg;
       commit_lines(1, commit);
       write_register(ADDR_CTRL, 32'h3);
       wait_quiet();
-      void'(report.end_case(write.done > 0 && read.done > 0 && l2.spills_taken > spills_before,
-                            $sformatf("reset %0d to %0d, write done %0d, read done %0d", first, after - 1,
-                                      write.done, read.done)));
+      void'(report.end_case(write.done > 0 && read.done > 0 && l2.spills_taken > spills_before
+                            && first == release_at + 1 && held.done < 0,
+                            $sformatf("reset %0d to %0d, drain released in %0d, write done %0d, read done %0d",
+                                      first, after - 1, release_at, write.done, read.done)));
     endtask
 
     // Transfers presented in the first cycle after the core reset
@@ -268,7 +302,7 @@ package tmob_tb_cases_runs_pkg;
     endtask
 
     task automatic run_random();
-      mixed_traffic("random_traffic", 12000, 4);
+      mixed_traffic("random_traffic", 16000, 4);
     endtask
 
   endclass

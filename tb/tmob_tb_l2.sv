@@ -1,5 +1,8 @@
 // L2 side of the bench: spills, commits, aborts and the drain ready policy
 package tmob_tb_l2_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tmob_tb_pkg::*;
 
   class spill_item;

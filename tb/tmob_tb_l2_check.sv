@@ -85,7 +85,7 @@ package tmob_tb_l2_check_pkg;
       if (s.spill_ready || s.commit_ready || s.snoop_ready)
         report.error(n, $sformatf("ready high in core reset (spill %0b commit %0b snoop %0b)",
                                   s.spill_ready, s.commit_ready, s.snoop_ready));
-      if (log.core_reset(n - 1) && n > 1)
+      if (n > 1)
         if (s.drain_valid || s.rsp_valid || s.commit_done || s.overflow != 0)
           report.error(n, $sformatf("output high in core reset (drain %0b snoop response %0b done %0b overflow %b)",
                                     s.drain_valid, s.rsp_valid, s.commit_done, s.overflow));
@@ -201,7 +201,7 @@ package tmob_tb_l2_check_pkg;
     function void check_done(longint n, port_sample_t next);
       bit done;
       done = next.commit_done && !log.core_reset(n + 1);
-      if (drained_last && !done) begin
+      if (drained_last && !done && !log.core_reset(n + 1)) begin
         report.error(n + 1, "no l2_commit_done in the cycle after the last drain handshake");
         commit_on = 0;
         drained_last = 0;

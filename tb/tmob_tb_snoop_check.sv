@@ -82,30 +82,34 @@ package tmob_tb_snoop_check_pkg;
       bit present;
       bit exact;
       bit flight;
+      bit [1:0] low;
+      bit [1:0] high;
       longint excluded;
       tag_use(snoop);
       for (int t = 0; t < 2; t++) begin
         // A line written in c + 2 by a spill that an abort in c + 2
-        // removes counts as dropped in flight, not as present.
+        // removes is not taken as present.
         excluded = l2.aborted_at(snoop.accepted + 2, t) ? snoop.accepted : -2;
         present = model.present(t, snoop.addr, excluded);
         exact = model.tag_match(t, snoop.addr);
         flight = in_flight(snoop, t);
         if (snoop.spill_busy) begin
-          snoop.low[t] = present | flight | snoop.sig_hit[t];
-          snoop.high[t] = snoop.sig_hit[t] | flight;
+          low[t] = present | flight | snoop.sig_hit[t];
+          high[t] = snoop.sig_hit[t] | flight;
         end else if (snoop.tags_maybe) begin
-          snoop.low[t] = present | flight | (snoop.sig_hit[t] & exact);
-          snoop.high[t] = snoop.sig_hit[t] | flight;
+          low[t] = present | flight | (snoop.sig_hit[t] & exact);
+          high[t] = snoop.sig_hit[t] | flight;
         end else begin
-          snoop.low[t] = (snoop.sig_hit[t] & exact) | flight;
-          snoop.high[t] = snoop.low[t];
-          if (present && !snoop.low[t])
+          low[t] = (snoop.sig_hit[t] & exact) | flight;
+          high[t] = low[t];
+          if (present && !low[t])
             report.error(n, $sformatf("model: line %h of thread %0d present without a signature hit", snoop.addr, t));
         end
-        if (snoop.low[t] && !snoop.high[t])
+        if (low[t] && !high[t])
           report.error(n, $sformatf("model: snoop of %h must and must not conflict for thread %0d", snoop.addr, t));
       end
+      snoop.low = low;
+      snoop.high = high;
       snoop.judged = 1;
     endfunction
 

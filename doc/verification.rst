@@ -1,0 +1,288 @@
+Verification
+============
+
+The testbench (``tmob_tb``) drives the block only at its ports and judges it
+only at its ports. It was written from the interface specification
+(doc/interface.rst), not from the RTL. A reference model in SystemVerilog keeps
+what the block should hold, and three scoreboards compare every cycle of the
+ports with it. Directed cases place requests on the cycles where the design
+review found faults, and random runs mix all traffic. Every run ends with
+``BENCH PASS`` only when no check failed.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/tmob_tb.sv``
+     - Top module: clocks, the block as ``dut``, run selection, the checker
+       loop, watchdog and verdict. Also the ``snoop_drain_order`` assertion.
+   * - ``tb/tmob_tb_ports.sv``
+     - Interface with every port and the bench's drive, observe and sync
+       points.
+   * - ``tb/tmob_tb_pkg.sv``
+     - SRAM error hooks, line and tag SEC-DED codes, set fold, signature hash
+       and the stimulus random generator.
+   * - ``tb/tmob_ref.sv``
+     - Reference model.
+   * - ``tb/tmob_tb_log.sv``
+     - Port samples and the error, case and figure report.
+   * - ``tb/tmob_tb_l2_check.sv``, ``tb/tmob_tb_snoop_check.sv``,
+       ``tb/tmob_tb_axi_check.sv``
+     - Scoreboards of the L2, snoop and AXI ports.
+   * - ``tb/tmob_tb_l2.sv``, ``tb/tmob_tb_snoop.sv``, ``tb/tmob_tb_axi.sv``
+     - Drivers: L2 spills, commits, aborts and drain ready; snoop requests;
+       AXI4-Lite master.
+   * - ``tb/tmob_tb_cases*.sv``
+     - Common steps, directed cases and runs.
+
+``clk`` runs at ``+period_ns`` (1.176 ns by default) and ``aclk`` is derived
+from it, rising on every even ``clk`` edge, so cycle *n* of the bench is cycle
+*n* of the interface specification. Inputs change 10% of a period after the
+rising edge and every process observes the ports at 75%, so no input or output
+moves near an edge. The AXI master drives on the even cycles and observes at
+the end of the odd ones.
+
+The scoreboards run eight cycles behind the ports. A done pulse in cycle
+*d* tells us that a failed commit cleared its thread at the end of *d* − 1, and
+a snoop answered in *c* + 5 is judged from the state of *c* + 2 and *c* + 3, so
+looking a few cycles ahead keeps the model exact instead of tolerant. Each
+cycle is judged in two steps: first every output against the state at the
+start of the cycle, then every state change at its end.
+
+Reference model
+---------------
+
+The model (``tmob_ref``) keeps the 512 entries (valid, owner, line address,
+stored tag word, data and check bits), both signatures as four banks of
+``SIG_BITS`` / 4 bits, the overflow flags, the registers and the counters. The
+scoreboard calls it at the cycle where each change happens:
+
+- P2 of a spill (two cycles after its handshake) decides the outcome from the
+  four ways of the set, with the five rules of the specification, and writes
+  the entry with the error masks that the SRAM models applied.
+- A drain handshake takes the lowest valid entry of the committing thread. The
+  model decodes the stored tag and the eight words as the block must, and
+  gives the address, data, check bits and poison to expect.
+- An abort in cycle *a* clears its thread at the end of *a* + 1 and drops its
+  spills whose P2 falls in *a* + 1 or *a* + 2.
+- Register writes take effect at the end of clk cycle W + 2, where W is the
+  aclk edge that ends the handshake, and reads return the value of W + 1.
+
+The codes, fold and hash were checked against the examples of the interface
+specification: the word 0x1 has the check byte 0x07, LA 0x123_4567_89AB has
+tcheck 0x56, set 0x1D and the bank indices 101, 251, 16 and 122.
+
+Counters are counted by the block in one cycle of a short window. The model
+keeps each counter as a range: an event enters the upper bound when its window
+opens and the lower bound when it closes, and a clear inside a window leaves it
+in the upper bound only. While a commit runs, the upper bound also holds the
+counts of the lines still to drain, because their correction may already have
+been counted.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Checked in every cycle
+   * - L2 spill
+     - ``l2_spill_ready`` is high only out of reset, with SPILL_EN set, outside
+       the P1 cycle of a spill, and during a commit only after a cycle in which
+       the L2 held the drain back.
+   * - L2 drain
+     - Every line against the model, in order: address, thread, data, check
+       bits, poison and last. Valid and payload hold until the handshake.
+       Valid only during a commit of the same thread.
+   * - Transaction
+     - ``l2_commit_ready`` is low exactly while a commit is active. The done
+       pulse comes in the cycle after the last handshake, or within seven
+       cycles of a commit without lines, with the right thread and fail bit.
+       ``l2_overflow`` equals the model in every cycle.
+   * - Snoop
+     - ``snoop_req_ready`` is high out of reset. One response per request, in
+       order, five cycles after acceptance. Each answer lies within bounds from
+       the model (below).
+   * - AXI
+     - Address and data accepted together, no access accepted while the
+       response of the one before is owed, one response per access, OKAY or
+       SLVERR as the register map gives, read data equal to the model (a range
+       for counters).
+   * - Resets
+     - Ready outputs, drain valid, snoop response, done and overflow low in
+       every cycle of a core reset. AXI ready and response valid low in an AXI
+       reset. Accesses and responses dropped as the specification gives.
+   * - All outputs
+     - No unknown bit on a control output after the first reset, or on a
+       payload under its valid.
+
+For each snoop taken in cycle *c* and each thread, the scoreboard forms a lower
+and an upper bound. The lower bound is 1 when the thread's line is present in
+S3 (no false clear) or a spill of the thread to the line was taken in *c* or
+*c* + 1 and not dropped by an abort by *c* + 2. The upper bound is the
+signature hit in S2 or that spill. When no spill was taken in *c* or *c* + 1
+and no commit is active in *c* + 2, the tags were free, and the answer must be
+exact: the signature hit and a way of the thread within distance 2. When a
+spill that goes on holds the tags, the answer must equal the signature hit.
+
+The assertion ``snoop_drain_order`` (module ``tmob_tb_order``) watches the ports
+alone: a snoop taken three or more cycles before the drain handshake of the
+same line must answer conflict for the draining thread. It fails with
+``$error``.
+
+Runs and cases
+--------------
+
+The runs are selected with ``+test=NAME`` (and ``+seed=N`` for the random
+runs). Each case prints ``CASE name PASS`` when it reached its scenario and no
+check failed while it ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Run
+     - Cases
+     - What the cases do
+   * - ``workload``
+     - ``fill_and_drain``, ``mixed_traffic``
+     - Fills all 512 entries of thread 0 back to back with a snoop every
+       cycle, then commits them with the L2 always ready and no snoops. Then
+       3,000 cycles of both threads spilling, committing and aborting, with
+       stored errors, random back-pressure and register reads, for the power
+       activity.
+   * - ``drain_snoop``
+     - ``drain_with_snoops``
+     - A full 512-line commit with a snoop every cycle, half of them to the
+       lines around the drain pointer (design review 6).
+   * - ``ordering``
+     - ``spill_with_commit_below``, ``_above``, ``spill_with_abort_below``,
+       ``_above``
+     - A spill in the cycle of its own thread's commit or abort, below and
+       above the other line of the thread (design review 2).
+   * -
+     - ``overflow_then_commit_1``, ``_2``, ``_3``
+     - The fifth spill to a full set, and a commit one, two and three cycles
+       after it, which must fail (design review 3).
+   * -
+     - ``snoop_meets_spill_p1``, ``_p2``
+     - A snoop in S2 while the spill of its line is in P1 or P2 (design
+       review 7).
+   * -
+     - ``respill_same_line``, ``snoop_drain_same_cycle``
+     - A line overwritten by its own thread and refused to the other; a snoop
+       whose S3 falls in the cycle of its line's drain handshake.
+   * - ``deadlock``
+     - ``drain_held_for_other_spill``
+     - The L2 holds the drain until it has spilled a line of the other thread;
+       a spill and an abort of the committing thread meanwhile count as
+       protocol errors (design review 1).
+   * - ``tag_errors``
+     - ``tag_one_bit``, ``tag_two_bits``, ``data_one_bit``, ``data_two_bits``
+     - Stored tag and data errors through the SRAM error hooks: snoop,
+       re-spill and commit of the line, and the counters (design review 4).
+       The tag cases also sweep one, two and three flipped bits over all 49
+       bit positions of every way.
+   * - ``seeds``
+     - ``seed_write_p0``, ``_p1``, ``_p2``
+     - A seed write applied while a spill is in P0, P1 or P2, then snoops of
+       the line, SEED_PENDING, and a line spilled after the switch (design
+       review 5).
+   * - ``core_reset``
+     - ``reset_phase0``, ``reset_phase1``, ``first_cycle_access``
+     - ``rst_n`` asserted and released on an even and on an odd cycle in
+       mid-traffic with AXI accesses pending and a line in every set. The
+       reset starts in the cycle of a done pulse, or while the L2 holds a
+       drained line back. Then a spill, snoop, commit and AXI read in the
+       first cycle after the reset (design review 8).
+   * - ``axi_reset``
+     - ``axi_reset_mid_traffic``, ``first_cycle_access``
+     - ``axi_aresetn`` alone with accesses in flight while the L2 and snoop
+       traffic goes on, then accesses in the first aclk cycle after it.
+   * - ``registers``
+     - ``register_map``, ``wstrb``, ``slverr``, ``counters``, ``status``
+     - Reset values, byte strobes, SPILL_EN and SIG_FILTER_EN, SLVERR cases,
+       counters after ECC, overflow and protocol events, a clear with no
+       strobe and a read that meets it, and the STATUS fields.
+   * - ``random`` (seeds 1, 2)
+     - ``random_traffic``
+     - Both threads on a few crowded sets, a snoop every cycle, commits and
+       aborts at random cycles, stored errors, back-pressure on the drain and
+       the AXI responses, and random register accesses, each presented while
+       the response of the one before is still owed.
+   * - ``model_traces``
+     - ``abort_in_commit_cycle``, ``abort_cycle_before_commit``
+     - One case per protocol-model counterexample: an abort in the cycle of
+       its thread's commit handshake, and one a cycle before it.
+
+Figures
+-------
+
+The workload run prints the figures, and the drain_snoop run also holds its
+full commit to the same bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Figure
+     - Definition
+     - Limit
+     - Measured
+   * - ``drain_cycles``
+     - Commit handshake to the last line's handshake, both counted, for 512
+       lines with the L2 always ready and no snoops
+     - 530
+     - 519
+   * - ``spill_interval``
+     - Longest gap between acceptances of back-to-back spills with a snoop
+       every cycle
+     - 2
+     - 2
+   * - ``snoop_latency``
+     - Longest acceptance-to-response distance in the run
+     - 6
+     - 5
+
+Choices where the specification leaves room
+-------------------------------------------
+
+- During an active commit the bench does not model which cycles the drain
+  reads a tag, so a snoop with a signature hit may answer either way unless
+  the line is present.
+- A pending seed set is taken as possibly switched once a cycle has had both
+  signatures empty, no spill in P0 to P2 and the spill port closed. The next
+  spill then uses the new seeds, and SEED_PENDING may read either value until
+  then.
+- A drained line with an uncorrectable tag may count its clean words in
+  DATA_UNCORRECTABLE or not.
+- A spill written in P2 at *c* + 2 and removed by an abort sampled in
+  *c* + 2 does not count as present for a snoop taken in *c*, as the
+  specification's in-flight rule gives.
+
+What is not checked
+-------------------
+
+- That ``l2_spill_ready`` is high whenever the rules allow it. Only the
+  spill_interval figure measures it.
+- The drain pipeline's internal timing (D0 to D4) and the exact cycle of a
+  seed switch.
+- The latency of AXI responses, beyond their order and count.
+- Counter saturation, which needs 2^32 events.
+- Scan (``scan_en`` stays low) and any ``SIG_BITS`` other than 1,024, since
+  the bench does not override parameters.
+
+Each check was seen to fail once: a copy of the block built under build/ with
+a fault forced at one port at a time (a cleared conflict bit, a late response,
+a flipped drain data, check or address bit, a missing last, poison or fail bit,
+a wrong done thread, a cleared overflow, a ready high in P1 or during a drain
+or a reset, an AXI ready high while a response is owed, a flipped read data
+bit, a wrong response code, a payload changed while held back) failed at least
+one run, with the error naming the check.
