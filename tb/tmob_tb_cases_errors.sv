@@ -78,6 +78,9 @@ package tmob_tb_cases_errors_pkg;
       commit_item swept;
       bit [31:0] corrected;
       bit [31:0] sweep_corrected;
+      bit [31:0] decode_corrected;
+      spill_item spill;
+      commit_item decoded;
       bit drained_right;
       int answered;
       report.begin_case("tag_one_bit");
@@ -96,11 +99,25 @@ package tmob_tb_cases_errors_pkg;
       tag_sweep(0, 1, 60, answered);
       commit_lines(0, swept);
       read_register(ADDR_COUNTER0 + 12'h08, sweep_corrected);
+
+      // The drain corrects a flip at each of the 49 tag bits.
+      clear_counters();
+      for (int b = 0; b < 49; b++) begin
+        spill = new(0, line_at(b, 70));
+        spill.tag_flip = 64'h1 << b;
+        l2.post_spill(spill);
+      end
+      l2.wait_spills_taken();
+      ports.wait_cycles(4);
+      commit_lines(0, decoded);
+      read_register(ADDR_COUNTER0 + 12'h08, decode_corrected);
       wait_quiet();
       void'(report.end_case(commit.lines == 2 && probe.conflict == 2'b01 && corrected == 2 && drained_right
-                            && answered == 196 && swept.lines == 196 && sweep_corrected == 196,
-                            $sformatf("%0d lines, answer %b, TAG_CORRECTED %0d; sweep: %0d conflicts, %0d lines, TAG_CORRECTED %0d",
-                                      commit.lines, probe.conflict, corrected, answered, swept.lines, sweep_corrected)));
+                            && answered == 196 && swept.lines == 196 && sweep_corrected == 196
+                            && decoded.lines == 49 && decode_corrected == 49,
+                            $sformatf("%0d lines, answer %b, TAG_CORRECTED %0d; sweep: %0d conflicts, %0d lines, TAG_CORRECTED %0d; drain: %0d lines, TAG_CORRECTED %0d",
+                                      commit.lines, probe.conflict, corrected, answered, swept.lines, sweep_corrected,
+                                      decoded.lines, decode_corrected)));
     endtask
 
     // Two flipped tag bits: the drain poisons the line and sends the
@@ -153,8 +170,12 @@ package tmob_tb_cases_errors_pkg;
     task automatic data_one_bit();
       spill_item word_flip;
       spill_item check_flip;
+      spill_item spill;
       commit_item commit;
+      commit_item swept;
       bit [31:0] corrected;
+      bit [31:0] sweep_corrected;
+      bit drained_right;
       report.begin_case("data_one_bit");
       clear_counters();
       spill_flipped(1, line_at(15, 2), 0, 64'h1 << 17, 0, word_flip);
@@ -162,12 +183,30 @@ package tmob_tb_cases_errors_pkg;
       l2.drained.delete();
       commit_lines(1, commit);
       read_register(ADDR_COUNTER0, corrected);
+      drained_right = l2.drained.size() == 2 && l2.drained[0].data == word_flip.data
+                      && l2.drained[0].ecc == word_flip.ecc && l2.drained[1].data == check_flip.data
+                      && l2.drained[1].ecc == check_flip.ecc && !l2.drained[0].poison && !l2.drained[1].poison;
+
+      // A flip at each of the 64 data bits of every word, and at each of
+      // the 8 check bits, one check byte a line
+      clear_counters();
+      for (int b = 0; b < 72; b++) begin
+        spill = new(1, line_at(b, 71));
+        if (b < 64)
+          spill.data_flip = 64'h1 << b;
+        else
+          spill.check_flip = 64'h1 << (8 * (b % 8) + b - 64);
+        l2.post_spill(spill);
+      end
+      l2.wait_spills_taken();
+      ports.wait_cycles(4);
+      commit_lines(1, swept);
+      read_register(ADDR_COUNTER0, sweep_corrected);
       wait_quiet();
-      void'(report.end_case(commit.lines == 2 && l2.drained.size() == 2 && corrected == 9
-                            && l2.drained[0].data == word_flip.data && l2.drained[0].ecc == word_flip.ecc
-                            && l2.drained[1].data == check_flip.data && l2.drained[1].ecc == check_flip.ecc
-                            && !l2.drained[0].poison && !l2.drained[1].poison,
-                            $sformatf("%0d lines, DATA_CORRECTED %0d", commit.lines, corrected)));
+      void'(report.end_case(commit.lines == 2 && corrected == 9 && drained_right && swept.lines == 72
+                            && sweep_corrected == 520,
+                            $sformatf("%0d lines, DATA_CORRECTED %0d; sweep: %0d lines, DATA_CORRECTED %0d",
+                                      commit.lines, corrected, swept.lines, sweep_corrected)));
     endtask
 
     task automatic data_two_bits();

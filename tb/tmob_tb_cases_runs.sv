@@ -109,10 +109,11 @@ package tmob_tb_cases_runs_pkg;
     endtask
 
     // Core reset in mid-traffic with AXI accesses pending; rst_n falls
-    // and rises on clk cycles of the given parity against aclk. One line
-    // in every set finds a valid bit that the reset fails to clear. The
-    // reset starts in the cycle of a done pulse (parity 0), or while the
-    // L2 holds a drained line back (parity 1).
+    // and rises on clk cycles of the given parity against aclk. Just
+    // before it, thread 1 puts a line in every set, so that a valid bit
+    // that the reset fails to clear shows at the next commit. The reset
+    // starts in the cycle of a done pulse (parity 0), or while the L2
+    // holds a drained line back (parity 1).
     task automatic reset_phase(string name, int parity);
       axi_item write;
       axi_item read;
@@ -125,10 +126,6 @@ package tmob_tb_cases_runs_pkg;
       commit_item held;
       report.begin_case(name);
       make_traffic_lines(8, 6);
-      for (int set = 0; set < 128; set++) begin
-        spill = new(set % 2, line_at(set, 500));
-        l2.post_spill(spill);
-      end
       snoop.stream = 1;
       l2.drain_mode = DRAIN_RANDOM;
       axi_percent = 0;
@@ -139,10 +136,16 @@ package tmob_tb_cases_runs_pkg;
 
       // Thread 0 keeps one line, committed and held at the drain port
       commit_percent = 0;
+      abort_percent = 0;
       spill_threads = 2'b10;
       for (int i = 0; i < 400 && (l2.running != null || l2.commits.size() != 0); i++)
         ports.wait_sync();
+      for (int set = 0; set < 128; set++) begin
+        spill = new(1, line_at(set, 500));
+        l2.post_spill(spill);
+      end
       l2.post_abort(0);
+      l2.wait_spills_taken();
       ports.wait_cycles(4);
       l2.spill_line(0, line_at(9, 600), spill);
       l2.drain_mode = DRAIN_HOLD;
@@ -164,6 +167,7 @@ package tmob_tb_cases_runs_pkg;
       l2.drain_mode = DRAIN_RANDOM;
       l2.drain_release = -1;
       commit_percent = 1;
+      abort_percent = 1;
       spill_threads = 2'b11;
       spills_before = l2.spills_taken;
       ports.wait_cycles(300);
