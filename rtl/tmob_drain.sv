@@ -265,14 +265,17 @@ module tmob_drain (
   end
 
   // D3: correct
-  logic       d3_valid_q;
-  logic [8:0] d3_entry_q;
-  logic       d3_last_q;
-  line_t      corrected_line;
-  logic [7:0] word_corrected;
-  logic [7:0] word_uncorrectable;
-  logic       tag_corrected;
-  logic       tag_uncorrectable;
+  logic         d3_valid_q;
+  logic [8:0]   d3_entry_q;
+  logic         d3_last_q;
+  logic [511:0] corrected_data;
+  logic [63:0]  corrected_ecc;
+  logic [41:0]  corrected_addr;
+  logic [7:0]   word_corrected;
+  logic [7:0]   word_uncorrectable;
+  logic         tag_corrected;
+  logic         tag_uncorrectable;
+  line_t        corrected_line;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -291,8 +294,8 @@ module tmob_drain (
     tmob_secded72_dec u_corrector (
       .data          (line_data_q[64*i +: 64]),
       .check         (line_check_q[8*i +: 8]),
-      .data_out      (corrected_line.data[64*i +: 64]),
-      .check_out     (corrected_line.ecc[8*i +: 8]),
+      .data_out      (corrected_data[64*i +: 64]),
+      .check_out     (corrected_ecc[8*i +: 8]),
       .corrected     (word_corrected[i]),
       .uncorrectable (word_uncorrectable[i])
     );
@@ -300,14 +303,13 @@ module tmob_drain (
 
   tmob_tag_dec u_tag_corrector (
     .stored        (line_tag_q),
-    .line_addr     (corrected_line.addr),
+    .line_addr     (corrected_addr),
     .corrected     (tag_corrected),
     .uncorrectable (tag_uncorrectable)
   );
 
-  assign corrected_line.entry = d3_entry_q;
-  assign corrected_line.last = d3_last_q;
-  assign corrected_line.poison = (|word_uncorrectable) | tag_uncorrectable;
+  assign corrected_line = {d3_entry_q, d3_last_q, (|word_uncorrectable) | tag_uncorrectable,
+                           corrected_addr, corrected_ecc, corrected_data};
 
   // Error counts, two cycles behind D3
   function automatic logic [3:0] ones(input logic [7:0] flags);
