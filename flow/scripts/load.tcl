@@ -1,0 +1,58 @@
+# Design, kit views, corners and estimates, shared by every stage
+# A stage sets either netlist (a Verilog file) or database (an odb) before sourcing this.
+
+set_thread_count $::env(NUM_CORES)
+
+# Timing groups on output pins in the kit's Liberty, harmless and repeated thousands of times
+suppress_message STA 1212
+
+# Technology and cells
+if {[info exists netlist]} {
+  read_lef $::env(KIT_TECH_LEF)
+  foreach vt $::env(KIT_VT) {
+    read_lef [string map [list TAG [string map {VT ""} $vt]] $::env(KIT_CELL_LEF)]
+  }
+  foreach lef $::env(KIT_MACRO_LEFS) {
+    read_lef $lef
+  }
+} else {
+  read_db $database
+}
+
+# Corners
+# Setup is repaired at the slow corner and hold at both. The SRAMs have one typical view,
+# which serves at both corners.
+define_corners slow fast
+foreach corner {slow fast} letters {SS FF} {
+  foreach vt $::env(KIT_VT) {
+    foreach name $::env(KIT_LIBS) {
+      read_liberty -corner $corner $::env(KIT_LIB_DIR)/[string map [list VT $vt CORNER $letters] $name]
+    }
+  }
+  foreach lib $::env(KIT_MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {[info exists netlist]} {
+  read_verilog $netlist
+  link_design tmob
+}
+
+# Cells left to the tools
+foreach pattern $::env(KIT_DONT_USE) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+# Layer RC
+foreach {layer resistance capacitance} $::env(KIT_LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {layer resistance} $::env(KIT_POWER_LAYER_R) {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+}
+foreach {via resistance} $::env(KIT_VIA_RC) {
+  set_layer_rc -via $via -resistance $resistance
+}
+set_wire_rc -signal -resistance [lindex $::env(KIT_SIGNAL_RC) 0] -capacitance [lindex $::env(KIT_SIGNAL_RC) 1]
+set_wire_rc -clock -resistance [lindex $::env(KIT_CLOCK_RC) 0] -capacitance [lindex $::env(KIT_CLOCK_RC) 1]
