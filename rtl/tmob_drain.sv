@@ -68,6 +68,10 @@ module tmob_drain (
 );
 
   typedef struct packed {
+    logic [7:0]   word_corrected;
+    logic [7:0]   word_uncorrectable;
+    logic         tag_corrected;
+    logic         tag_uncorrectable;
     logic [8:0]   entry;
     logic         last;
     logic         poison;
@@ -308,10 +312,11 @@ module tmob_drain (
     .uncorrectable (tag_uncorrectable)
   );
 
-  assign corrected_line = {d3_entry_q, d3_last_q, (|word_uncorrectable) | tag_uncorrectable,
+  assign corrected_line = {word_corrected, word_uncorrectable, tag_corrected, tag_uncorrectable,
+                           d3_entry_q, d3_last_q, (|word_uncorrectable) | tag_uncorrectable,
                            corrected_addr, corrected_ecc, corrected_data};
 
-  // Error counts, two cycles behind D3
+  // Error counts of the lines that the L2 takes, two cycles after the handshake
   function automatic logic [3:0] ones(input logic [7:0] flags);
     logic [3:0] count;
     count = '0;
@@ -321,28 +326,36 @@ module tmob_drain (
     return count;
   endfunction
 
+  logic       taken_q;
   logic [7:0] word_corrected_q;
   logic [7:0] word_uncorrectable_q;
+  logic       tag_corrected_taken_q;
+  logic       tag_uncorrectable_taken_q;
   logic [3:0] data_corrected_count_q;
   logic [3:0] data_uncorrectable_count_q;
   logic       tag_corrected_q;
   logic       tag_uncorrectable_q;
 
   always_ff @(posedge clk) begin
+    word_corrected_q <= out_q.word_corrected;
+    word_uncorrectable_q <= out_q.word_uncorrectable;
+    tag_corrected_taken_q <= out_q.tag_corrected;
+    tag_uncorrectable_taken_q <= out_q.tag_uncorrectable;
+  end
+
+  always_ff @(posedge clk) begin
     if (core_reset) begin
-      word_corrected_q <= '0;
-      word_uncorrectable_q <= '0;
+      taken_q <= 1'b0;
       tag_corrected_q <= 1'b0;
       tag_uncorrectable_q <= 1'b0;
       data_corrected_count_q <= '0;
       data_uncorrectable_count_q <= '0;
     end else begin
-      word_corrected_q <= d3_valid_q ? word_corrected : 8'h00;
-      word_uncorrectable_q <= d3_valid_q ? word_uncorrectable : 8'h00;
-      tag_corrected_q <= d3_valid_q & tag_corrected;
-      tag_uncorrectable_q <= d3_valid_q & tag_uncorrectable;
-      data_corrected_count_q <= ones(word_corrected_q);
-      data_uncorrectable_count_q <= ones(word_uncorrectable_q);
+      taken_q <= drain_handshake;
+      tag_corrected_q <= taken_q & tag_corrected_taken_q;
+      tag_uncorrectable_q <= taken_q & tag_uncorrectable_taken_q;
+      data_corrected_count_q <= taken_q ? ones(word_corrected_q) : 4'd0;
+      data_uncorrectable_count_q <= taken_q ? ones(word_uncorrectable_q) : 4'd0;
     end
   end
 
