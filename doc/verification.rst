@@ -3,7 +3,7 @@ Verification
 
 The testbench (``tmob_tb``) drives the block only at its ports and judges it
 only at its ports. It was written from the interface specification
-(doc/interface.rst), not from the RTL. A reference model in SystemVerilog keeps
+(:doc:`interface`), not from the RTL. A reference model in SystemVerilog keeps
 what the block should hold, and three scoreboards compare every cycle of the
 ports with it. Directed cases place requests on the cycles where the design
 review found faults, and random runs mix all traffic. Every run ends with
@@ -130,12 +130,13 @@ S3 (no false clear) or a spill of the thread to the line was taken in *c* or
 signature hit in S2 or that spill. When no spill was taken in *c* or *c* + 1
 and no commit is active in *c* + 2, the tags were free, and the answer must be
 exact: the signature hit and a way of the thread within distance 2. When a
-spill that goes on holds the tags, the answer must equal the signature hit.
+spill that goes on holds the tags, the answer must be the signature hit, or 1
+for the spill in flight.
 
 The assertion ``snoop_drain_order`` (module ``tmob_tb_order``) watches the ports
 alone: a snoop taken three or more cycles before the drain handshake of the
-same line must answer conflict for the draining thread. It fails with
-``$error``.
+same line must answer conflict for the draining thread. Each failure is
+printed and fails the run.
 
 Runs and cases
 --------------
@@ -189,7 +190,8 @@ check failed while it ran.
      - Stored tag and data errors through the SRAM error hooks: snoop,
        re-spill and commit of the line, and the counters (design review 4).
        The tag cases also sweep one, two and three flipped bits over all 49
-       bit positions of every way.
+       bit positions of every way, and the drain corrects a flip at every
+       tag, data and check bit.
    * - ``seeds``
      - ``seed_write_p0``, ``_p1``, ``_p2``
      - A seed write applied while a spill is in P0, P1 or P2, then snoops of
@@ -256,7 +258,8 @@ Choices where the specification leaves room
 
 - During an active commit the bench does not model which cycles the drain
   reads a tag, so a snoop with a signature hit may answer either way unless
-  the line is present.
+  the line is present. The same holds when the spill in P1 or P2 has been
+  dropped by an abort.
 - A pending seed set is taken as possibly switched once a cycle has had both
   signatures empty, no spill in P0 to P2 and the spill port closed. The next
   spill then uses the new seeds, and SEED_PENDING may read either value until

@@ -1,7 +1,8 @@
 // Top-level testbench of the overflow buffer
 
 // A snoop taken three or more cycles before the drain handshake of its
-// line answers conflict for the draining thread.
+// line answers conflict for the draining thread. A failure is counted and
+// fails the run at its end, so that the run goes on to report the rest.
 module tmob_tb_order (tmob_tb_ports ports);
   timeunit 1ns;
   timeprecision 1ps;
@@ -53,8 +54,8 @@ module tmob_tb_order (tmob_tb_ports ports);
             snoop_drain_order: assert (ports.snoop_rsp_conflict[drains[i].thread] === 1'b1)
               else begin
                 failures++;
-                $error("snoop_drain_order: snoop of %h taken in %0d answered %b, line drained by thread %0d in %0d",
-                       item.addr, item.cycle, ports.snoop_rsp_conflict, drains[i].thread, drains[i].cycle);
+                $display("ERROR cycle %0d: snoop_drain_order: snoop of %h taken in %0d answered %b, line drained by thread %0d in %0d",
+                         ports.cycle, item.addr, item.cycle, ports.snoop_rsp_conflict, drains[i].thread, drains[i].cycle);
               end
           end
       end
@@ -209,9 +210,9 @@ module tmob_tb;
     l2_check.trace = $test$plusargs("trace");
     snoop_check = new(model, log, report, l2_check);
     axi_check = new(model, log, report);
-    l2 = new(ports);
-    snoop = new(ports);
-    axi = new(ports);
+    l2 = new(ports, report);
+    snoop = new(ports, report);
+    axi = new(ports, report);
     cases = new(ports, report, l2, snoop, axi, snoop_check, axi_check);
 
     fork

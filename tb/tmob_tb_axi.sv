@@ -4,6 +4,7 @@ package tmob_tb_axi_pkg;
   timeprecision 1ps;
 
   import tmob_tb_pkg::*;
+  import tmob_tb_log_pkg::*;
 
   class axi_item;
     bit        write;
@@ -31,6 +32,7 @@ package tmob_tb_axi_pkg;
 
   class tmob_axi_master;
     virtual tmob_tb_ports ports;
+    tmob_report report;
 
     // Waiting, presented, and handshaken with the response still owed.
     // With overlap set, the next access is presented while a response
@@ -47,8 +49,9 @@ package tmob_tb_axi_pkg;
     int      bready_percent = 100;
     int      rready_percent = 100;
 
-    function new(virtual tmob_tb_ports ports);
+    function new(virtual tmob_tb_ports ports, tmob_report report);
       this.ports = ports;
+      this.report = report;
     endfunction
 
     function bit due(ref axi_item items[$], input longint n);
@@ -175,6 +178,9 @@ package tmob_tb_axi_pkg;
     task automatic wait_item(axi_item item, int limit = 400);
       for (int i = 0; i < limit && !item.finished(); i++)
         ports.wait_sync();
+      if (!item.finished())
+        report.error(ports.cycle, $sformatf("AXI %s of %h not done within %0d cycles", item.write ? "write" : "read",
+                                            item.addr, limit));
     endtask
 
     task automatic write(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe, output axi_item item);

@@ -4,6 +4,7 @@ package tmob_tb_l2_pkg;
   timeprecision 1ps;
 
   import tmob_tb_pkg::*;
+  import tmob_tb_log_pkg::*;
 
   class spill_item;
     bit         thread;
@@ -56,6 +57,7 @@ package tmob_tb_l2_pkg;
 
   class tmob_l2_driver;
     virtual tmob_tb_ports ports;
+    tmob_report report;
 
     spill_item   spills[$];
     spill_item   flipping[$];
@@ -74,8 +76,9 @@ package tmob_tb_l2_pkg;
     longint      spills_taken = 0;
     longint      done_pulses = 0;
 
-    function new(virtual tmob_tb_ports ports);
+    function new(virtual tmob_tb_ports ports, tmob_report report);
       this.ports = ports;
+      this.report = report;
     endfunction
 
     function bit spill_due(longint n);
@@ -239,6 +242,8 @@ package tmob_tb_l2_pkg;
     task automatic wait_commit(commit_item commit, int limit = 4000);
       for (int i = 0; i < limit && commit.done < 0; i++)
         ports.wait_sync();
+      if (commit.done < 0)
+        report.error(ports.cycle, $sformatf("commit of thread %0d not done within %0d cycles", commit.thread, limit));
     endtask
 
     task automatic commit(bit thread, output commit_item commit);

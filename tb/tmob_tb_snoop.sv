@@ -4,6 +4,7 @@ package tmob_tb_snoop_pkg;
   timeprecision 1ps;
 
   import tmob_tb_pkg::*;
+  import tmob_tb_log_pkg::*;
 
   class snoop_item;
     line_t    addr;
@@ -19,6 +20,7 @@ package tmob_tb_snoop_pkg;
 
   class tmob_snoop_driver;
     virtual tmob_tb_ports ports;
+    tmob_report report;
 
     snoop_item requests[$];
     snoop_item waiting[$];
@@ -32,8 +34,9 @@ package tmob_tb_snoop_pkg;
     longint    accepted_count = 0;
     longint    conflict_count = 0;
 
-    function new(virtual tmob_tb_ports ports);
+    function new(virtual tmob_tb_ports ports, tmob_report report);
       this.ports = ports;
+      this.report = report;
     endfunction
 
     // With follow_from set, half the snoops go to lines near the one
@@ -115,6 +118,8 @@ package tmob_tb_snoop_pkg;
     task automatic wait_answer(snoop_item item, int limit = 64);
       for (int i = 0; i < limit && item.answered < 0; i++)
         ports.wait_sync();
+      if (item.answered < 0)
+        report.error(ports.cycle, $sformatf("snoop of %h not answered within %0d cycles", item.addr, limit));
     endtask
 
     task automatic snoop(line_t addr, output snoop_item item);
