@@ -49,11 +49,9 @@ package tmob_tb_cases_pkg;
     endfunction
 
     // Resets
-    // Drives rst_n low at the drive point of the next cycle of the given
-    // parity (0: even, an aclk edge; 1: odd). Returns R, the first cycle
-    // of the core reset.
-    // Drives rst_n low at the drive point of the given cycle, so that R
-    // is that cycle plus one (odd) or two (even).
+    // Drives rst_n low at the drive point of the given cycle, so that R,
+    // the first cycle of the core reset, is that cycle plus one (odd) or
+    // two (even).
     task automatic assert_core_reset_at(longint cycle, output longint first);
       do
         ports.wait_drive();
@@ -62,6 +60,8 @@ package tmob_tb_cases_pkg;
       first = ports.cycle + (ports.cycle % 2 == 1 ? 1 : 2);
     endtask
 
+    // Drives rst_n low at the drive point of the next cycle of the given
+    // parity (0: even, an aclk edge; 1: odd) and returns R.
     task automatic assert_core_reset(int parity, output longint first);
       ports.wait_drive();
       if (ports.cycle % 2 != parity)

@@ -1,4 +1,4 @@
-// Directed cases of the design review on the L2 ports: ordering, deadlock, tag errors, seeds, model traces
+// Directed cases of the design review on the L2 ports: ordering and deadlock
 package tmob_tb_cases_l2_pkg;
   import tmob_tb_pkg::*;
   import tmob_ref_pkg::*;

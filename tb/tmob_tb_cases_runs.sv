@@ -1,4 +1,4 @@
-// Runs of the bench: workload, full drain under snoops, random traffic, resets, registers
+// Runs of the bench: workload, full drain under snoops, random traffic and resets
 package tmob_tb_cases_runs_pkg;
   import tmob_tb_pkg::*;
   import tmob_ref_pkg::*;

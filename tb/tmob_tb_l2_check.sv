@@ -79,8 +79,7 @@ package tmob_tb_l2_check_pkg;
       return abort_taken[cycle % HISTORY] && abort_thread[cycle % HISTORY] == thread;
     endfunction
 
-    // Outputs during a core reset: ready outputs low from its first
-    // cycle, every other output low from its second.
+    // Outputs during a core reset, from its first cycle on
     function void check_reset_outputs(longint n, port_sample_t s);
       if (s.spill_ready || s.commit_ready || s.snoop_ready)
         report.error(n, $sformatf("ready high in core reset (spill %0b commit %0b snoop %0b)",
