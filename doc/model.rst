@@ -1,0 +1,386 @@
+Protocol models
+===============
+
+Spill, snoop, commit, abort and drain ordering is the part of the block that
+can lose a line or answer a false clear, so we check it in Murphi before we
+trust the RTL. There are two models, both at the smallest size at which
+requests collide: two threads, two lines and one set of two ways. The message
+model (``model/tmob_messages.m``) treats every message as one atomic event.
+The pipeline model (``model/tmob_pipeline.m``) steps the spill, snoop and drain
+pipelines cycle by cycle with the tables they read and write. ``make model``
+runs ``model/run.sh``, which generates both verifiers with rumur, compiles them
+with ``cc -O2 -mcx16`` under ``build/model/`` and prints each verdict and state
+count. It exits non-zero on any error. The models run outside CI.
+
+Message model
+-------------
+
+The buffer state is the two entries (valid, owner, line, data), the overflow
+flags, both signatures as sets of lines, a pending seed, one spill between
+acceptance and write, the commit phase (waiting, draining), one drain line and
+the done pulse. The L2 holds one way of the colliding set and tracks, for each
+thread and line, what it has handed over and the data it sent last. Data is one
+bit that changes with every spill of a line, which is enough to tell the last
+copy from an older one.
+
+The events are: L2 write, spill, spill write (the outcome of P2), commit,
+abort, drain start (D0), drain line, drain acceptance, done, snoop and seed
+write and switch. A message that the state does not expect is an error: a done
+pulse for a thread that is not committing, a drained line that the L2 never
+spilled, a legal spill taken as a protocol error. The L2 can accept a drained
+line only when its way is free or holds a line of the committing thread. A way
+full of the other thread's line is freed only by spilling it, which gives the
+drain stall of design review finding 1.
+
+Pipeline model
+--------------
+
+One Murphi rule is one clock cycle. Its inputs are chosen freely in every
+cycle: a spill (thread and line), a commit, an abort, the drain ready, a snoop
+and a seed write. The state holds what the block holds: valid, owner and tag of
+both ways, the signatures, the overflow flags, the pending seed and the abort's
+clear in the next cycle, the spills in P1 and P2, the snoop in S1 to S3, the
+commit state and drain pointer, D1 to D3, the skid buffer of four lines that
+drives D4, and the flop that records a cycle in which the L2 held the drain
+back. It has only the stalls and bypasses that the interface specification
+(:doc:`interface`) gives:
+
+- tag priority spill, then drain, then snoop (a snoop that hits while a spill
+  is in P1 or P2, or D1 reads a tag, answers conflict without the exact check),
+- the in-flight compare of S3 against the spills in P1 and P2 when S2 reads
+  the signatures,
+- the spill port during a commit, open in a cycle after one in which the L2
+  held the drain back,
+- the seed switch, which holds spill acceptance for its cycle,
+- the abort, which drops the thread's spills in P0 to P2 and clears its entries
+  and signature at the end of the next cycle,
+- the commit, whose D0 waits until no spill of the thread is in P0 to P2.
+
+The L2 may hold the drain back at will. It can also decide that its set is full
+of the other thread's lines, and then it keeps ``l2_drain_ready`` low until it
+has spilled one of them.
+
+Properties
+----------
+
+Each check below is named by the message it prints when it fails. Both models
+check ownership, stored data, signatures, presence, false clears, the order of
+drained lines and done, and that a commit can always end. The checks on the
+drain pipeline, the exact answer and the drain rate are in the pipeline model
+only, and those of a legal spill and a running drain in the message model
+only. The last column names the broken variant in ``model/run.sh`` that makes
+each check fail, so that every check has been seen to fail once. ``model/run.sh --broken`` builds every variant and
+passes only when each fails on the property named. The variants change one
+rule of the block, or of the protocol where that is the point (a rule change
+is marked as such).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Check
+     - Meaning
+     - Fails in the variant
+   * - one owner per line
+     - No two valid entries hold the same line.
+     - ``*_rule1_ignored``: P2 ignores a way of the other thread.
+   * - entry of an aborted thread
+     - After the abort's clear, no entry of the thread is valid.
+     - ``messages_abort_clears_other``: the abort clears the other thread.
+       ``pipeline_abort_keeps_p1``: an abort misses a spill in P1.
+   * - stored data is the last spilled data
+     - A valid entry holds a line the L2 handed over and its last data, unless
+       a re-spill of it is in P1 or P2.
+     - ``messages_abort_keeps_spill``, ``pipeline_abort_keeps_p0``: an abort
+       misses a spill taken in or before its own cycle.
+   * - drained data is not the last spilled data
+     - The drained line carries the last data the L2 spilled.
+     - ``*_respill_in_drain`` (rule change): spills of the committing thread
+       during its drain are taken as ordinary.
+   * - drained a line the L2 never spilled, drained entry not held, drain read
+       of an entry not held
+     - The drain reads and sends a valid line of the committing thread that the
+       L2 handed over.
+     - ``*_drain_any_owner``: D0 takes a line of either thread.
+       ``pipeline_abort_after_d0``: an abort of a thread whose drain has
+       started is taken. ``pipeline_abort_after_d0_rule``: the same as a rule
+       change, so that the L2 drops its lines too.
+   * - last flag wrong, drain line outside a commit
+     - ``l2_drain_last`` is set on the final line only, and no line is offered
+       outside a commit.
+     - ``*_last_always``: the last flag is set on every line.
+       ``pipeline_skid_keeps_head``: the skid buffer keeps a line after its
+       handshake.
+   * - commit done without a spilled line
+     - A done pulse without fail comes only after every line the L2 handed
+       over was accepted.
+     - ``messages_drain_before_spill``, ``pipeline_d0_before_spill``: D0 does
+       not wait for a spill of the thread in flight.
+   * - done for a thread that is not committing, legal spill taken as a
+       protocol error, drain running without a line
+     - Messages that the state does not expect.
+     - ``*_failed_commit_stays``: a failed commit stays active.
+       ``messages_other_spill_dropped``: every spill during a commit is taken
+       as a protocol error. ``messages_drain_other_lines``: D0 counts lines of
+       either thread.
+   * - signature covers stored lines
+     - Every valid entry is in its thread's signature.
+     - ``*_seed_switch_*``: seeds switch with a spill in flight or a
+       signature not empty.
+   * - present line is stored or in flight
+     - A present line is held, in P1 or P2, or in its abort's clear.
+     - ``messages_abort_clears_both``: an abort clears both threads.
+       ``pipeline_commit_cycle_spill_dropped``: a spill in the commit handshake
+       cycle is taken as a protocol error.
+   * - false clear
+     - A snoop answers conflict for every thread whose line is present in
+       S3. In the pipeline model this includes a drain handshake of the line
+       in the S3 cycle (ordering rule 2).
+     - ``*_no_spill_compare``: no in-flight compare.
+       ``pipeline_s3_after_drain_clear``: S3 takes a line whose drain
+       handshake falls in the same cycle as gone.
+   * - conflict without a held line
+     - With the tags free in S2 and no spill in flight, the answer is exact.
+     - ``pipeline_no_exact_check``.
+   * - drain slower than one line a cycle
+     - While nothing holds the drain back, the first line is offered four
+       cycles after D0 and the others one a cycle. Snoops never slow it.
+     - ``pipeline_drain_yields_to_snoop``: D1 waits for a snoop that hits.
+   * - commit ends (liveness)
+     - From every state the active commit can still end.
+     - ``*_spill_closed_in_drain``: the spill port stays closed for the whole
+       drain (design review finding 1).
+
+A present line is defined as in the interface specification. A line is present
+for a snoop from its spill's acceptance cycle until the cycle in which the L2
+accepts it on the drain port, or until its thread's abort or failed commit
+clears it. A spill that is dropped (overflow, protocol error or abort) is
+present only until its P2.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Model
+     - States
+     - Verifier time
+     - Verdict
+   * - ``tmob_messages``
+     - 222,382
+     - about 4 s
+     - No error found
+   * - ``tmob_pipeline``
+     - 140,706
+     - about 60 s
+     - No error found
+
+The whole ``model/run.sh`` takes about 80 s on four threads, with generation
+and compilation included. ``model/run.sh --broken`` builds the 32 broken
+variants and runs them on one thread each, four at a time, in about four
+minutes. A run prints::
+
+   tmob_messages: PASS, 222382 states, 9 s (log build/model/tmob_messages.log)
+   tmob_pipeline: PASS, 140706 states, 68 s (log build/model/tmob_pipeline.log)
+
+Decisions
+---------
+
+The specification left these points open, and the models take them as below.
+
+- A spill is judged a protocol error at acceptance, from the commit state in
+  its P0 cycle.
+- The in-flight compare captures the spills in P1 and P2 when S2 reads the
+  signatures, not the one in P0, which S3 would see as written anyway.
+- A spill takes its hash seed at acceptance, and a snoop uses the seed in force
+  in S1. A seed switch empties both signatures in the model, because bits set
+  under the old seeds cover no line under the new ones.
+- D1 stalls while a spill is in P1 or P2 (the data and tag SRAMs are shared).
+  D0 issues only when D1 is free, and the skid buffer gives D0 a credit of four
+  lines.
+- In the message model the L2's own lines of the committing thread count as
+  committed from the first drained line, so they never block its way.
+- The L2 may start the next transaction of a thread in the thread's done cycle
+  (spill, abort or commit), because the commit is not active in that cycle.
+- An abort of the other thread does not make room for a drained line. The L2
+  refills its way, so only a spill frees it. Otherwise an abort would hide the
+  deadlock of design review finding 1 from the liveness check.
+- One snoop is in flight at a time, and snoops go to line 0 only. Snoops write
+  no table and the two lines are interchangeable, so this covers every timing
+  of a snoop against every history. S4 and S5 only carry the answer to the
+  port and are left out.
+
+What the models leave out
+-------------------------
+
+- Tag and data errors: every tag compare is exact (*d* = 0 or *d* ≥ 3), so the
+  *d* = 1 and *d* = 2 cases of the spill rules, poisoned lines and the counters
+  are not modelled.
+- Signature false hits: a signature is the exact set of the thread's lines, so
+  the models never see a false hit that the exact check must clear.
+- More sets, ways or lines, the drain's search across groups and the extra
+  cycles that the RTL's D0 may take before its search is ready.
+- Resets, the AXI port, SPILL_EN and SIG_FILTER_EN.
+- Data values in the pipeline model, where a flag marks each copy that is older
+  than the L2's last spill of the line.
+- A spill whose P2 falls in the cycle of its thread's abort. The interface
+  specification has the block write it and clear it with the thread at the end
+  of *a* + 1, where the model drops it. The difference shows only in *a* + 1: a
+  spill of the other thread to the same line whose P2 falls in that cycle
+  finds the line and is dropped for overflow. That is safe (the other thread's
+  commit fails), but the model does not cover it.
+
+Counterexamples
+---------------
+
+Eight counterexamples came up while the models were written. Two were faults
+of the rules as first written, and two were cases the rules did not decide.
+The other four were faults of the models, where the block did as the rules
+say and the model's own bookkeeping was wrong. Each has a bench case in
+``tests/cases/model_traces.txt``. In the traces, thread 0 and thread 1 are T0
+and T1, and X and Y are lines in one set.
+
+Spill in the commit's own cycle dropped (rule)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Spill section first said that a spill of the committing thread is a
+protocol error from the commit handshake cycle on. The pipeline model then
+lost a line and answered a false clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Ports
+     - Inside
+   * - 0
+     - T0 spills X, T0 commit taken.
+     - P0 of X, judged a protocol error.
+   * - 1
+     - Snoop of X taken.
+     - P1 of X.
+   * - 2
+     -
+     - P2 drops X and counts a protocol error.
+   * - 3
+     -
+     - D0 finds no line of T0.
+   * - 4
+     - ``l2_commit_done``, fail 0.
+     - S3 of the snoop. In S2 (cycle 3) T0's signature had no bit for X and
+       no spill was in P1 or P2.
+   * - 6
+     - ``snoop_rsp_conflict`` = 2'b00.
+     -
+
+The L2 believes X committed, and X was never drained. When the spill in the
+commit cycle was a re-spill of a line already held, the drain sent the older
+copy instead. Design review finding 2
+had already made D0 wait for such a spill, so the fix was in the wording: a
+spill taken in the commit handshake cycle belongs to the commit and is drained,
+and the protocol-error window starts in the next cycle. The broken variant
+``pipeline_commit_cycle_spill_dropped`` keeps this reading.
+
+Presence of a dropped spill (rule)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guarantee first said that a line is present from its spill until it is
+drained or aborted. A spill dropped for overflow is neither, so it stayed
+present for good:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Ports
+     - Inside
+   * - 0
+     - T0 spills X.
+     -
+   * - 2
+     - T1 spills X.
+     - P2 writes X for T0.
+   * - 3
+     - Snoop of X taken.
+     -
+   * - 4
+     -
+     - P2 of T1's X finds T0's way and drops it (rule 1), ``l2_overflow[1]``
+       is set.
+   * - 8
+     - ``snoop_rsp_conflict`` = 2'b01.
+     -
+
+No block can answer conflict for T1 here, since T1 holds nothing. The same held
+for the lines of a failed commit, which were never drained. The rule now says
+that a dropped spill is present only until its P2, and that a failed commit
+ends the presence of its thread's lines at the end of its D0 cycle.
+
+Abort in S2 and the in-flight compare (undecided)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T0 spills X and a snoop of X is taken in cycle 0, and T0 aborts in cycle 2,
+which drops X in its P2. The rules did not say whether that abort removes X
+from the in-flight compare. With the compare masked by the abort in S2, the
+snoop answered 2'b00 in cycle 5. Under the presence rule of the time (an aborted
+line is gone for snoops whose S3 is *a* + 2 or later) X was still present in
+S3 (cycle 3), so this was a false clear. The rule now says that S2 captures the
+spills in P1 and P2 as they are in that cycle, and only an abort sampled before
+S2 removes them. With the new presence rule for dropped spills, the masked
+compare is safe as well (a variant of the pipeline model with the mask, run by
+hand, passes with 138,250 states).
+
+Spill in the done cycle (undecided)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T0 spills X in cycle 0 and commits in cycle 2. X is taken in cycle 7, and the
+done pulse comes in cycle 8, in which T0 spills Y. The model's L2 still counted
+the commit as running and took Y as a protocol error, while the block, whose
+commit had ended, stored Y as an ordinary line. The invariant on stored data
+failed on an entry the L2 had not handed over. The rules did not say whether
+the done cycle belongs to the commit. The model first kept the L2 quiet in that
+cycle, and the rule now says that the commit is not active in its done cycle,
+``l2_commit_ready`` is high then, and a spill of that thread is ordinary. The
+model's L2 may start its next transaction in that cycle.
+
+Stored copy older than a re-spill in flight (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T0 spills X in cycle 0 (written in cycle 2) and again in cycle 2. At the end of
+cycle 2 the entry holds the first copy while the L2 has handed over the second,
+and the first form of the stored-data invariant failed. The block is right,
+since the re-spill overwrites the entry in its P2 (cycle 4). The invariant now
+allows an older stored copy while a re-spill of the line by its thread is in P1
+or P2.
+
+Re-spill in the abort's clear cycle (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T0 spills X in cycle 0, a snoop of X is taken in cycle 3, T0 aborts in cycle 4,
+and T0 spills X again in cycle 5. The model found the lines that the abort
+removed by comparing presence before and after the clear cycle (5), so the new
+spill of X hid the removal. The snoop, whose S3 is cycle 6 (*a* + 2), was still
+expected to answer conflict, and the block answered 2'b00 from the cleared
+valid bits, as the rule says. The removal is now taken from the presence at the
+start of the clear cycle.
+
+Abort clear against the L2's view (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T0 spills X in cycle 0 (written in cycle 2) and aborts in cycle 3. The L2 drops
+X at once, and the valid bit clears at the end of cycle 4, so in cycle 4 the
+stored-data invariant failed on an entry the L2 no longer held. The block
+follows the rule. The invariant now skips a thread between its abort and the
+clear.
+
+Drain rate check off by one (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form of the rate check expected the first line three cycles after
+D0. The pipeline offers it four cycles after D0 (D0 in *s*, D1 in *s* + 1, D2
+in *s* + 2, D3 in *s* + 3, offered from the skid buffer in *s* + 4). The check
+now expects four cycles and then one line a cycle.
