@@ -220,9 +220,16 @@ check failed while it ran.
        the AXI responses, and random register accesses, each presented while
        the response of the one before is still owed.
    * - ``model_traces``
-     - ``abort_in_commit_cycle``, ``abort_cycle_before_commit``
-     - One case per protocol-model counterexample: an abort in the cycle of
-       its thread's commit handshake, and one a cycle before it.
+     - ``spill_in_commit_cycle``, ``respill_in_commit_cycle``,
+       ``dropped_spill_presence``, ``abort_in_spill_s2``,
+       ``spill_in_done_cycle``, ``respill_before_commit``,
+       ``respill_after_abort``, ``abort_cycle_before_commit``,
+       ``drain_first_line``
+     - One case per protocol-model counterexample, each on a block just out
+       of reset with requests on the cycles of the trace, and the answers,
+       drained lines, done pulse and counters that the trace gives. A further
+       case, ``abort_in_commit_cycle``, holds an abort in the cycle of its
+       thread's commit handshake.
 
 Figures
 -------
@@ -266,9 +273,9 @@ Choices where the specification leaves room
   then.
 - A drained line with an uncorrectable tag may count its clean words in
   DATA_UNCORRECTABLE or not.
-- A spill written in P2 at *c* + 2 and removed by an abort sampled in
-  *c* + 2 does not count as present for a snoop taken in *c*, as the
-  specification's in-flight rule gives.
+- A spill taken in *c* whose P2 meets an abort in *c* + 2 does not count as
+  present for a snoop taken in *c*, and that snoop may answer either way for
+  it, as the protocol model leaves the case open.
 
 What is not checked
 -------------------

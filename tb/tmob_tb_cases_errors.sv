@@ -1,4 +1,4 @@
-// Directed cases of stored errors, seed switches and protocol-model traces
+// Directed cases of stored errors and seed switches
 package tmob_tb_cases_errors_pkg;
   import tmob_tb_pkg::*;
   import tmob_ref_pkg::*;
@@ -283,60 +283,6 @@ package tmob_tb_cases_errors_pkg;
       seed_write("seed_write_p0", 0);
       seed_write("seed_write_p1", 1);
       seed_write("seed_write_p2", 2);
-    endtask
-
-    // Protocol-model traces
-    task automatic abort_in_commit_cycle();
-      spill_item spill;
-      commit_item commit;
-      bit [31:0] errors;
-      report.begin_case("abort_in_commit_cycle");
-      clear_counters();
-      l2.spill_line(0, line_at(100, 1), spill);
-      l2.spill_line(0, line_at(101, 1), spill);
-      ports.wait_cycles(4);
-      commit = new(0);
-      l2.post_commit(commit);
-      l2.post_abort(0);
-      l2.wait_commit(commit);
-      ports.wait_cycles(4);
-      read_register(ADDR_COUNTER0 + 12'h14, errors);
-      wait_quiet();
-      void'(report.end_case(l2.abort_taken == commit.accepted && commit.lines == 2 && !commit.fail && errors == 1,
-                            $sformatf("abort in %0d, commit in %0d, %0d lines, PROTOCOL_ERRORS %0d", l2.abort_taken,
-                                      commit.accepted, commit.lines, errors)));
-    endtask
-
-    // Abort one cycle before the commit: only the spill of the commit's
-    // own cycle is drained.
-    task automatic abort_cycle_before_commit();
-      spill_item old;
-      spill_item fresh;
-      commit_item commit;
-      longint start;
-      report.begin_case("abort_cycle_before_commit");
-      l2.spill_line(0, line_at(102, 1), old);
-      ports.wait_cycles(4);
-      start = ports.cycle + 3;
-      l2.post_abort(0, start);
-      commit = new(0);
-      commit.not_before = start + 1;
-      fresh = new(0, line_at(103, 1));
-      fresh.not_before = start + 1;
-      l2.post_commit(commit);
-      l2.post_spill(fresh);
-      l2.drained.delete();
-      l2.wait_commit(commit);
-      wait_quiet();
-      void'(report.end_case(l2.abort_taken == start && commit.accepted == start + 1 && fresh.accepted == start + 1
-                            && commit.lines == 1 && l2.drained.size() == 1 && l2.drained[0].addr == fresh.addr,
-                            $sformatf("abort in %0d, commit in %0d, spill in %0d, %0d lines", l2.abort_taken,
-                                      commit.accepted, fresh.accepted, commit.lines)));
-    endtask
-
-    task automatic run_model_traces();
-      abort_in_commit_cycle();
-      abort_cycle_before_commit();
     endtask
 
   endclass

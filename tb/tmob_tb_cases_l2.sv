@@ -1,4 +1,4 @@
-// Directed cases of the design review on the L2 ports: ordering and deadlock
+// Directed cases on the L2 ports: ordering, deadlock and the protocol-model traces
 package tmob_tb_cases_l2_pkg;
   import tmob_tb_pkg::*;
   import tmob_ref_pkg::*;
@@ -222,6 +222,313 @@ package tmob_tb_cases_l2_pkg;
                                       other.accepted, commit.accepted, commit.done, commit.lines, probe.conflict,
                                       errors)));
       clean_up();
+    endtask
+
+    // Protocol-model traces. Each case starts on a block just out of a
+    // core reset, in cycle t0, with X and Y two lines of one set whose
+    // signature bits do not cover each other.
+    line_t  trace_x;
+    line_t  trace_y;
+    longint t0;
+
+    function bit covers(line_t a, line_t b);
+      for (int bank = 0; bank < 4; bank++)
+        if (bank_index(SEED_RESET[bank], a) != bank_index(SEED_RESET[bank], b))
+          return 0;
+      return 1;
+    endfunction
+
+    task automatic trace_start(string name);
+      longint first;
+      longint after;
+      report.begin_case(name);
+      core_reset(4, 0, first, after);
+      ports.wait_cycles(4);
+      trace_x = line_at(20, 1);
+      for (int tag = 2; tag < 100; tag++) begin
+        trace_y = line_at(20, tag);
+        if (!covers(trace_x, trace_y) && !covers(trace_y, trace_x))
+          break;
+      end
+      l2.drained.delete();
+      t0 = ports.cycle + 4;
+    endtask
+
+    function spill_item spill_in(bit thread, line_t addr, longint cycle);
+      spill_item spill;
+      spill = new(thread, addr);
+      spill.not_before = cycle;
+      l2.post_spill(spill);
+      return spill;
+    endfunction
+
+    function commit_item commit_in(bit thread, longint cycle);
+      commit_item commit;
+      commit = new(thread);
+      commit.not_before = cycle;
+      l2.post_commit(commit);
+      return commit;
+    endfunction
+
+    function snoop_item snoop_in(line_t addr, longint cycle);
+      snoop_item probe;
+      probe = new(addr);
+      probe.not_before = cycle;
+      snoop.post(probe);
+      return probe;
+    endfunction
+
+    task automatic wait_until(longint cycle);
+      while (ports.cycle < cycle)
+        ports.wait_sync();
+    endtask
+
+    // The one drained line, with its address, data and last bit
+    function bit drained_one(line_t addr, bit [511:0] data);
+      if (l2.drained.size() != 1)
+        return 0;
+      return l2.drained[0].addr == addr && l2.drained[0].data == data && l2.drained[0].last
+             && l2.drained[0].thread == 0;
+    endfunction
+
+    task automatic trace_end(bit reached, string why);
+      wait_quiet();
+      void'(report.end_case(reached, why));
+    endtask
+
+    task automatic abort_in_commit_cycle();
+      spill_item spill;
+      commit_item commit;
+      bit [31:0] errors;
+      trace_start("abort_in_commit_cycle");
+      spill = spill_in(0, trace_x, t0);
+      spill = spill_in(0, trace_y, t0 + 2);
+      commit = commit_in(0, t0 + 6);
+      l2.post_abort(0, t0 + 6);
+      l2.wait_commit(commit);
+      ports.wait_cycles(4);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      trace_end(l2.abort_taken == t0 + 6 && commit.accepted == t0 + 6 && commit.lines == 2 && !commit.fail
+                && errors == 1,
+                $sformatf("abort in %0d, commit in %0d, %0d lines, PROTOCOL_ERRORS %0d", l2.abort_taken,
+                          commit.accepted, commit.lines, errors));
+    endtask
+
+    task automatic spill_in_commit_cycle();
+      spill_item spill;
+      commit_item commit;
+      snoop_item probe;
+      bit [31:0] errors;
+      trace_start("spill_in_commit_cycle");
+      spill = spill_in(0, trace_x, t0);
+      commit = commit_in(0, t0);
+      probe = snoop_in(trace_x, t0 + 1);
+      l2.wait_commit(commit);
+      snoop.wait_answer(probe);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      trace_end(spill.accepted == t0 && commit.accepted == t0 && probe.accepted == t0 + 1
+                && probe.answered == t0 + 6 && probe.conflict == 2'b01 && drained_one(trace_x, spill.data)
+                && l2.drained[0].cycle >= t0 + 7 && commit.done == l2.drained[0].cycle + 1 && !commit.fail
+                && errors == 0,
+                $sformatf("spill %0d, commit %0d, answer %b in %0d, %0d lines, done %0d, PROTOCOL_ERRORS %0d",
+                          spill.accepted, commit.accepted, probe.conflict, probe.answered, l2.drained.size(),
+                          commit.done, errors));
+    endtask
+
+    task automatic respill_in_commit_cycle();
+      spill_item first;
+      spill_item again;
+      commit_item commit;
+      bit [31:0] errors;
+      bit [31:0] drops;
+      trace_start("respill_in_commit_cycle");
+      first = spill_in(0, trace_x, t0);
+      again = spill_in(0, trace_x, t0 + 2);
+      commit = commit_in(0, t0 + 2);
+      l2.wait_commit(commit);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      read_register(ADDR_COUNTER0 + 12'h10, drops);
+      trace_end(first.accepted == t0 && again.accepted == t0 + 2 && commit.accepted == t0 + 2
+                && drained_one(trace_x, again.data) && commit.done == l2.drained[0].cycle + 1 && !commit.fail
+                && errors == 0 && drops == 0,
+                $sformatf("%0d lines, done %0d, PROTOCOL_ERRORS %0d, OVERFLOW_DROPS %0d", l2.drained.size(),
+                          commit.done, errors, drops));
+    endtask
+
+    task automatic dropped_spill_presence();
+      spill_item kept;
+      spill_item other;
+      spill_item dropped;
+      snoop_item early;
+      snoop_item late;
+      snoop_item after;
+      commit_item commit;
+      bit overflow_before;
+      bit overflow_set;
+      bit [31:0] drops;
+      trace_start("dropped_spill_presence");
+      kept = spill_in(0, trace_y, t0);
+      other = spill_in(1, trace_x, t0 + 2);
+      early = snoop_in(trace_x, t0 + 3);
+      dropped = spill_in(0, trace_x, t0 + 4);
+      late = snoop_in(trace_x, t0 + 5);
+      commit = commit_in(0, t0 + 8);
+      wait_until(t0 + 6);
+      overflow_before = ports.l2_overflow[0];
+      wait_until(t0 + 7);
+      overflow_set = ports.l2_overflow[0];
+      l2.wait_commit(commit);
+      snoop.snoop(trace_y, after);
+      read_register(ADDR_COUNTER0 + 12'h10, drops);
+      trace_end(kept.accepted == t0 && other.accepted == t0 + 2 && dropped.accepted == t0 + 4
+                && commit.accepted == t0 + 8 && !overflow_before && overflow_set
+                && early.answered == t0 + 8 && early.conflict == 2'b11
+                && late.answered == t0 + 10 && late.conflict == 2'b10
+                && commit.fail && commit.lines == 0 && after.conflict == 2'b00 && drops == 1,
+                $sformatf("overflow %0b then %0b, answers %b %b, fail %0b, %0d lines, answer for Y %b, OVERFLOW_DROPS %0d",
+                          overflow_before, overflow_set, early.conflict, late.conflict, commit.fail,
+                          commit.lines, after.conflict, drops));
+    endtask
+
+    // The answer to the first snoop is left open: the dropped spill is
+    // present only until its P2, so either answer is safe.
+    task automatic abort_in_spill_s2();
+      spill_item spill;
+      snoop_item early;
+      snoop_item late;
+      commit_item commit;
+      bit [31:0] errors;
+      trace_start("abort_in_spill_s2");
+      spill = spill_in(0, trace_x, t0);
+      early = snoop_in(trace_x, t0);
+      l2.post_abort(0, t0 + 2);
+      late = snoop_in(trace_x, t0 + 4);
+      commit = commit_in(0, t0 + 5);
+      l2.wait_commit(commit);
+      snoop.wait_answer(late);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      $display("NOTE abort_in_spill_s2: the snoop in the spill's own cycle answered %b", early.conflict);
+      trace_end(spill.accepted == t0 && early.accepted == t0 && l2.abort_taken == t0 + 2
+                && early.answered == t0 + 5 && early.conflict[1] == 1'b0
+                && late.accepted == t0 + 4 && late.conflict == 2'b00 && commit.accepted == t0 + 5
+                && !commit.fail && commit.lines == 0 && errors == 0,
+                $sformatf("answers %b %b, fail %0b, %0d lines, PROTOCOL_ERRORS %0d", early.conflict,
+                          late.conflict, commit.fail, commit.lines, errors));
+    endtask
+
+    task automatic spill_in_done_cycle();
+      spill_item first;
+      spill_item next;
+      snoop_item probe;
+      commit_item commit;
+      commit_item again;
+      longint handshake;
+      bit [31:0] errors;
+      trace_start("spill_in_done_cycle");
+      first = spill_in(0, trace_x, t0);
+      commit = commit_in(0, t0 + 2);
+      for (int i = 0; i < 60 && l2.drained.size() == 0; i++)
+        ports.wait_sync();
+      handshake = l2.drained.size() ? l2.drained[0].cycle : -10;
+      next = spill_in(0, trace_y, handshake + 1);
+      probe = snoop_in(trace_y, handshake + 2);
+      again = commit_in(0, handshake + 4);
+      l2.wait_commit(again);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      trace_end(commit.done == handshake + 1 && next.accepted == handshake + 1 && probe.accepted == handshake + 2
+                && probe.answered == handshake + 7 && probe.conflict == 2'b01 && again.accepted == handshake + 4
+                && l2.drained.size() == 2 && l2.drained[0].last && l2.drained[1].addr == trace_y
+                && l2.drained[1].last && !commit.fail && !again.fail && errors == 0,
+                $sformatf("done %0d, spill %0d, answer %b, %0d lines, PROTOCOL_ERRORS %0d", commit.done,
+                          next.accepted, probe.conflict, l2.drained.size(), errors));
+    endtask
+
+    task automatic respill_before_commit();
+      spill_item first;
+      spill_item again;
+      commit_item commit;
+      bit [31:0] drops;
+      trace_start("respill_before_commit");
+      first = spill_in(0, trace_x, t0);
+      again = spill_in(0, trace_x, t0 + 2);
+      commit = commit_in(0, t0 + 3);
+      l2.wait_commit(commit);
+      read_register(ADDR_COUNTER0 + 12'h10, drops);
+      trace_end(first.accepted == t0 && again.accepted == t0 + 2 && commit.accepted == t0 + 3
+                && drained_one(trace_x, again.data) && !commit.fail && drops == 0,
+                $sformatf("%0d lines, fail %0b, OVERFLOW_DROPS %0d", l2.drained.size(), commit.fail, drops));
+    endtask
+
+    task automatic respill_after_abort();
+      spill_item first;
+      spill_item again;
+      snoop_item probe_before;
+      snoop_item probe_after;
+      commit_item commit;
+      trace_start("respill_after_abort");
+      first = spill_in(0, trace_x, t0);
+      probe_before = snoop_in(trace_x, t0 + 3);
+      l2.post_abort(0, t0 + 4);
+      again = spill_in(0, trace_x, t0 + 5);
+      probe_after = snoop_in(trace_x, t0 + 6);
+      commit = commit_in(0, t0 + 12);
+      l2.wait_commit(commit);
+      trace_end(l2.abort_taken == t0 + 4 && again.accepted == t0 + 5 && probe_before.answered == t0 + 8
+                && probe_before.conflict == 2'b00 && probe_after.answered == t0 + 11 && probe_after.conflict == 2'b01
+                && commit.accepted == t0 + 12 && drained_one(trace_x, again.data) && !commit.fail,
+                $sformatf("answers %b %b, %0d lines, fail %0b", probe_before.conflict, probe_after.conflict,
+                          l2.drained.size(), commit.fail));
+    endtask
+
+    task automatic abort_cycle_before_commit();
+      spill_item old;
+      spill_item fresh;
+      commit_item commit;
+      bit [31:0] errors;
+      trace_start("abort_cycle_before_commit");
+      old = spill_in(0, trace_x, t0);
+      l2.post_abort(0, t0 + 4);
+      commit = commit_in(0, t0 + 5);
+      fresh = spill_in(0, trace_y, t0 + 5);
+      l2.wait_commit(commit);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      trace_end(l2.abort_taken == t0 + 4 && commit.accepted == t0 + 5 && fresh.accepted == t0 + 5
+                && drained_one(trace_y, fresh.data) && commit.done == l2.drained[0].cycle + 1 && !commit.fail
+                && errors == 0,
+                $sformatf("abort %0d, commit %0d, spill %0d, %0d lines, PROTOCOL_ERRORS %0d", l2.abort_taken,
+                          commit.accepted, fresh.accepted, l2.drained.size(), errors));
+    endtask
+
+    task automatic drain_first_line();
+      spill_item first;
+      spill_item second;
+      commit_item commit;
+      longint handshake;
+      trace_start("drain_first_line");
+      first = spill_in(0, trace_x, t0);
+      second = spill_in(0, trace_y, t0 + 2);
+      commit = commit_in(0, t0 + 4);
+      l2.wait_commit(commit);
+      handshake = l2.drained.size() ? l2.drained[0].cycle : -10;
+      trace_end(commit.accepted == t0 + 4 && l2.drained.size() == 2 && l2.drained[0].addr == trace_x
+                && !l2.drained[0].last && handshake >= t0 + 9 && handshake <= t0 + 14
+                && l2.drained[1].addr == trace_y && l2.drained[1].last && l2.drained[1].cycle == handshake + 1
+                && commit.done == handshake + 2 && !commit.fail,
+                $sformatf("first line taken %0d cycles after the commit, %0d lines, done %0d", handshake - t0 - 4,
+                          l2.drained.size(), commit.done));
+    endtask
+
+    task automatic run_model_traces();
+      abort_in_commit_cycle();
+      spill_in_commit_cycle();
+      respill_in_commit_cycle();
+      dropped_spill_presence();
+      abort_in_spill_s2();
+      spill_in_done_cycle();
+      respill_before_commit();
+      respill_after_abort();
+      abort_cycle_before_commit();
+      drain_first_line();
     endtask
 
   endclass

@@ -58,23 +58,35 @@ package tmob_tb_snoop_check_pkg;
       end
     endfunction
 
-    // A spill of the thread to the line taken in c or c + 1, unless an
-    // abort sampled by c + 2 dropped it
-    function bit in_flight(snoop_t snoop, bit thread);
+    // A spill of the thread to the line taken in c or c + 1 answers
+    // conflict unless an abort sampled by c + 2 dropped it. The protocol
+    // model leaves open an abort in the P2 cycle of a spill taken in c,
+    // where S2 has already seen the spill, so that spill may answer
+    // either way.
+    function void in_flight(snoop_t snoop, bit thread, output bit sure, output bit maybe);
       spill_record_t spill;
-      bit aborted;
+      bit dropped;
+      bit open_case;
+      sure = 0;
+      maybe = 0;
       for (longint p = snoop.accepted; p <= snoop.accepted + 1; p++) begin
         spill = l2.spill_at(p);
         if (spill.taken && spill.thread == thread && spill.addr == snoop.addr) begin
-          aborted = 0;
+          dropped = 0;
+          open_case = 0;
           for (longint a = p; a <= snoop.accepted + 2; a++)
-            if (l2.aborted_at(a, thread))
-              aborted = 1;
-          if (!aborted)
-            return 1;
+            if (l2.aborted_at(a, thread)) begin
+              if (a < p + 2)
+                dropped = 1;
+              else
+                open_case = 1;
+            end
+          if (!dropped && !open_case)
+            sure = 1;
+          if (!dropped && open_case)
+            maybe = 1;
         end
       end
-      return 0;
     endfunction
 
     // S3: bounds of the answer from the valid bits at the start of S3
@@ -82,6 +94,7 @@ package tmob_tb_snoop_check_pkg;
       bit present;
       bit exact;
       bit flight;
+      bit flight_maybe;
       bit [1:0] low;
       bit [1:0] high;
       longint excluded;
@@ -92,7 +105,7 @@ package tmob_tb_snoop_check_pkg;
         excluded = l2.aborted_at(snoop.accepted + 2, t) ? snoop.accepted : -2;
         present = model.present(t, snoop.addr, excluded);
         exact = model.tag_match(t, snoop.addr);
-        flight = in_flight(snoop, t);
+        in_flight(snoop, t, flight, flight_maybe);
         if (snoop.spill_busy) begin
           low[t] = present | flight | snoop.sig_hit[t];
           high[t] = snoop.sig_hit[t] | flight;
@@ -105,6 +118,7 @@ package tmob_tb_snoop_check_pkg;
           if (present && !low[t])
             report.error(n, $sformatf("model: line %h of thread %0d present without a signature hit", snoop.addr, t));
         end
+        high[t] = high[t] | flight_maybe;
         if (low[t] && !high[t])
           report.error(n, $sformatf("model: snoop of %h must and must not conflict for thread %0d", snoop.addr, t));
       end
