@@ -81,12 +81,14 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
 }
 puts $summary [format "SRAM read worst slack %.1f ps" $worst_sram]
 
-# Cells by kind and flavour
+# Cells by kind and flavour, and utilization of the core
+set used 0.0
 set counts [dict create flop 0 buffer 0 inverter 0 clock_gate 0 logic 0 tap 0 macro 0]
 set flavours [dict create L 0 R 0 SL 0]
 set cell_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  set used [expr {$used + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   if {[[$inst getMaster] isBlock]} {
     dict incr counts macro
     continue
@@ -106,13 +108,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts $summary "cells $cell_count (taps and macros apart): [dict get $counts flop] flops,\
   [dict get $counts buffer] buffers, [dict get $counts inverter] inverters,\
   [dict get $counts clock_gate] clock gates, [dict get $counts logic] logic"
+set core [[ord::get_db_block] getCoreArea]
+puts $summary [format "utilization %.1f%% (cells, taps and macros over the core)" \
+  [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]]
 dict for {flavour count} $flavours {
   puts $summary [format "flavour %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cell_count}]]
 }
 close $summary
 
 report_design_area
-report_design_area > $reports/3_place_area.rpt
 
 # Congestion estimate
 # A global route of the placed cells shows where the channels run short of tracks. It is
