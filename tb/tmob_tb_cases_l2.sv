@@ -390,8 +390,8 @@ package tmob_tb_cases_l2_pkg;
                           commit.lines, after.conflict, drops));
     endtask
 
-    // The answer to the first snoop is left open: the dropped spill is
-    // present only until its P2, so either answer is safe.
+    // The abort in the spill's P2 is sampled in the first snoop's S2, which
+    // takes the spill out of that snoop's in-flight compare.
     task automatic abort_in_spill_s2();
       spill_item spill;
       snoop_item early;
@@ -407,9 +407,8 @@ package tmob_tb_cases_l2_pkg;
       l2.wait_commit(commit);
       snoop.wait_answer(late);
       read_register(ADDR_COUNTER0 + 12'h14, errors);
-      $display("NOTE abort_in_spill_s2: the snoop in the spill's own cycle answered %b", early.conflict);
       trace_end(spill.accepted == t0 && early.accepted == t0 && l2.abort_taken == t0 + 2
-                && early.answered == t0 + 5 && early.conflict[1] == 1'b0
+                && early.answered == t0 + 5 && early.conflict == 2'b00
                 && late.accepted == t0 + 4 && late.conflict == 2'b00 && commit.accepted == t0 + 5
                 && !commit.fail && commit.lines == 0 && errors == 0,
                 $sformatf("answers %b %b, fail %0b, %0d lines, PROTOCOL_ERRORS %0d", early.conflict,
