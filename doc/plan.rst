@@ -34,12 +34,12 @@ Spill ingest
 
 The L2 offers a 512-bit line, its 42-bit line address (LA) and its thread on a
 valid/ready link. Each 64-bit word carries 8 check bits of a (72,64) SEC-DED
-code, and we store them as received. A spill takes two cycles, a tag probe and
-then a write. A line that the same thread spills again therefore finds its own
-entry and overwrites it. A spill that cannot be stored (the set is full, the
-other thread holds the line, or a stored tag is two bits away from it) is
-dropped and sets that thread's ``l2_overflow`` flag. The L2 then has to abort
-the transaction.
+code, and we store them as received. A spill holds the tags for two cycles, a
+probe and then a write, so the port takes a line every second cycle. A line
+that the same thread spills again therefore finds its own entry and overwrites
+it. A spill that cannot be stored (the set is full, the other thread holds the
+line, or a stored tag is two bits away from it) is dropped and sets that
+thread's ``l2_overflow`` flag. The L2 then has to abort the transaction.
 
 Log
 ~~~
@@ -93,7 +93,8 @@ costs us false hits.
 are accepted. The size changes the false-conflict rate, never throughput,
 because a snoop never stalls a spill or the drain. Each step of 256 bits adds
 or removes 512 flops with their set, clear and read logic, and the signatures
-are the main size knob of the block.
+are the main size knob of the block. We keep ``SIG_BITS`` at 1,024. The first
+synthesis counted 46,555 cells at that size (run synth-1 in runs/).
 
 With BANK = ``SIG_BITS`` / 4 and *n* distinct lines of one thread written, a
 bank has a fraction f = 1 − (1 − 1/BANK)\ :sup:`n` of its bits set, and a snoop
@@ -206,15 +207,16 @@ Units
      - Snoop pipeline and response.
    * - ``tmob_drain``
      - ``u_drain``
-     - Commit sequencing, SRAM read, correctors, output buffer.
+     - Commit sequencing, SRAM read, correctors, output register and skid
+       buffer.
    * - ``tmob_axi_regs``
      - ``u_axi_regs``
      - AXI4-Lite slave on ``aclk``, registers and counters on ``clk``.
    * - ``tmob_secded72_dec``, ``tmob_tag_enc``, ``tmob_tag_dec``,
-       ``tmob_tag_distance``
+       ``tmob_tag_distance``, ``tmob_set_fold``, ``tmob_find_first``
      - inside the units
-     - Line corrector, tag encoder and corrector, and the one-bit-tolerant
-       codeword compare.
+     - Line corrector, tag encoder and corrector, the one-bit-tolerant
+       codeword compare, the set fold and the drain's find-first.
    * - ``tmob_sram_256x64``, ``tmob_sram_128x64``, ``tmob_clock_gate``
      - ``u_macro``, ``u_icg``
      - Wrappers around the kit's macros and the ICG cell.
@@ -269,19 +271,22 @@ of the period (59 ps).
      - 470 / 530
      - 1,176 − 470 − 35 = 671
      - 1,176 − 530 − 35 = 611
-     - Registered at the edge, readies through one AND gate.
+     - Inputs into flops, four through shallow logic first. Outputs from
+       flops, some through one gate with ``core_reset_q``.
    * - Snoop (north)
      - 1,176
      - 765 / 765
      - 1,176 − 765 − 35 = 376
      - 376
-     - A flop at the pin and no logic.
+     - A flop at the pin. ``snoop_req_ready`` and ``snoop_rsp_valid`` add one
+       gate with ``core_reset_q``.
    * - AXI4-Lite (south)
      - 2,352 (``aclk``)
      - 1,176 / 1,176
      - 2,352 − 1,176 − 35 = 1,141
      - 1,141
-     - Registered at the edge.
+     - Addresses and data into flops. Valid and ready inputs feed the
+       slave's handshake flops.
    * - Scan in ``shift`` (south)
      - 10,000
      - 1,176 / 1,176
@@ -295,10 +300,17 @@ of the period (59 ps).
      - 611
      - ``scan_en`` held at 0 by case analysis.
 
+Four west-edge inputs (the spill and commit handshakes and the drain ready)
+pass shallow logic before their flop or clock-gate enable, and eleven outputs
+pass one gate with ``core_reset_q``. The interface document lists them in its
+section "Conventions". The west edge's 671 ps and 611 ps leave room for that
+logic, and the snoop edge has none of it on its inputs.
+
 The snoop edge is the tight one. Its 376 ps must cover the wire from the pin to
 the first flop and its setup, or the clock-to-Q of the last flop and the wire
 to the pin. So the snoop request and response flops sit in the north band, next
-to their pins, with no logic on either side. The ring stop's arbitration uses
+to their pins, with no logic on either side apart from the reset gate on
+``snoop_req_ready`` and ``snoop_rsp_valid``. The ring stop's arbitration uses
 the rest of its cycle, and the six-cycle response bound is architectural, so an
 extra stage at the edge cannot absorb the tight budget. Our five-cycle pipeline
 leaves one spare cycle, and only that. Design review finding 9 moved the scan ports off ``aclk`` in
@@ -358,16 +370,24 @@ Spill
    * - P0
      - Handshake. Line, address and thread are registered at the west edge.
    * - P1
-     - Set fold. The four tags of the set are read. ``l2_spill_ready`` is low,
-       so the next line can be taken in P2.
+     - Set fold, looked-up codeword and the four bank hashes. The four tags of
+       the set are read. ``l2_spill_ready`` is low, so the next line can be
+       taken in P2.
    * - P2
      - The four codewords are compared. The own matching way is chosen, else
-       the lowest free way, else the spill is dropped. Data, check bits, tag,
-       valid, owner and the four signature bits are written.
+       the lowest free way, else the spill is dropped and sets the thread's
+       overflow flag. The tag is written and the four signature bits are set.
+       The line's 512 data and 64 check bits are copied into a 576-bit
+       register.
+   * - P3
+     - The eight data macros of the bank and its check macro are written from
+       the copy. Valid and owner are set at the end of the cycle.
 
 P2 is the hardest path in the block. It starts at the tag SRAM outputs and ends
-at the address and enable pins of the ten macros that the write uses (eight
-data macros of one bank, its check macro and the tag macro of the chosen way).
+at the write enables of the four tag macros, the clock-gate enables of the
+signature banks and the registers that carry the write into P3. The data and
+check macros are written a cycle later from registers, so the late way choice
+never has to reach those 18 macros.
 
 .. list-table:: P2 budget (estimate)
    :header-rows: 1
@@ -381,7 +401,7 @@ data macros of one bank, its check macro and the tag macro of the chosen way).
      - 240
    * - Way choice from valid, owner and the five spill rules
      - 120
-   * - Row address and enables to ten macros
+   * - Write enables to the tag macros, signature gates and P3 registers
      - 260
    * - SRAM setup, 1.4 x 50
      - 70
@@ -392,10 +412,9 @@ data macros of one bank, its check macro and the tag macro of the chosen way).
    * - Total, against 1,176
      - 1,061
 
-That leaves about 115 ps. The distance must be a shallow saturating count and
-not an adder. The set part of the row address is known from P1, so only way[0]
-and the bank and macro enables wait for the compare, and only those few signals
-carry the late fan-out.
+That leaves at least 115 ps. The distance must be a shallow saturating count
+and not an adder. The tag macros are enabled for all of P2 at the set address
+known from P1, so only their four write enables wait for the compare.
 
 Snoop
 ~~~~~
@@ -412,11 +431,13 @@ Snoop
      - Four bank hashes and the set fold, registered.
    * - S2
      - Both threads' signatures are read. On a hit, the four tags of the set
-       are read, unless a spill or the drain holds them.
+       are read, unless a spill or the drain holds them. The address is
+       compared with the spills in P1 and P2, whose signature bits are not set
+       yet.
    * - S3
-     - Codewords are compared and ANDed with valid and owner. The spills whose
-       signature bits S2 could not see yet are compared by address. The result
-       is registered.
+     - Codewords are compared and ANDed with valid and owner. The in-flight
+       compare is dropped for a thread whose abort was sampled in S2. The
+       result is registered.
    * - S4
      - The result moves to the north-edge response flops.
    * - S5
@@ -435,33 +456,50 @@ Drain
 
    * - Stage
      - Work
+   * - Search
+     - Find the lowest group of 16 entries above the last one that holds a
+       line of the thread, from registered summaries of the 32 groups.
+   * - Fetch
+     - Register which of the found group's 16 entries hold a line of the
+       thread. The search meanwhile finds the next group.
    * - D0
-     - Find the next valid line of the thread above the drain pointer.
+     - Pick the lowest line of the fetched group, one a cycle, and mark the
+       commit's last line.
    * - D1
-     - Read its data bank, check macro and tag.
+     - Read its data bank, check macro and tag, unless a spill is in P1 to P3
+       or four lines are held.
    * - D2
      - Register the read.
    * - D3
-     - Correct the eight words and the tag, and register.
+     - Correct the eight words and the tag.
    * - D4
-     - Output buffer, which drives the west edge.
+     - The output register, or a skid entry behind it, drives the west edge.
 
-D0 starts once no spill of the committing thread is left in P0 to P2 (design
-review finding 2), and the search summaries that steer D0 need a cycle to catch
-up with the valid flops. In the present design D0 starts two cycles after the
-commit handshake, and at most six after it. A full 512-line commit then takes
-512 cycles of D0 and four more stages to the last handshake. Counted from the
-commit handshake to the last line's handshake, both included, that is
-2 + 512 + 4 = 518 cycles, and at most 6 + 512 + 4 = 522. The specification
-allows 530, so at least 8 cycles remain. The drain never yields the tags to a
+The commit starts in cycle *s*, once no spill of either thread has used the
+arrays in *s* or *s* − 1 and the thread was not cleared in *s* − 1. The search
+summaries are registered from the valid flops and lag them by a cycle, and a
+spill sets its valid bit at the end of P3, so these conditions let the search
+see every line of the commit, including a spill taken in the commit's own cycle
+(design review finding 2). Waiting for the other thread's spills too keeps the
+start decision on flops. With the arrays idle, *s* is the cycle after the
+commit handshake *c*, and a spill taken in *c* holds the arrays in *c* + 1 to
+*c* + 3, so *s* is at most *c* + 5.
+
+The first group is searched in *s* and fetched in *s* + 1, D0 picks the first
+line in *s* + 2, and the line is offered in *s* + 6. From then on the search
+runs ahead of D0 and a line is offered every cycle. Counted from the commit
+handshake to the last line's handshake, both included, a full 512-line commit
+takes (*s* − *c*) + 6 + 512 cycles, which is 519 with *s* = *c* + 1 and 523 at
+most. The specification allows 530, so at least 7 cycles remain. The testbench
+measures 519 (``FIGURE drain_cycles``). The drain never yields the tags to a
 snoop, so snoops cannot stretch this count.
 
-Four lines can be in flight between the SRAM read and the port (in D2, in D3,
-in the buffer and on the port). The drain issues a read only while fewer than
-four lines are held and not yet taken by the L2. A steady stream still runs at
-one line a cycle, because a line leaves the port in the same cycle in which the
-next read is issued, and when the L2 stops taking lines the output buffer needs
-room for only three lines behind the output register.
+The output register and a skid buffer of three entries behind it hold at most
+four lines. The drain counts the lines it has read and the L2 has not yet taken,
+and D1 reads only while fewer than four are held, so the skid buffer never
+overflows when the L2 stops taking lines. In a steady stream three lines are
+held (in D2, in D3 and in the output register), so D1 never waits for credit
+while the L2 takes a line every cycle.
 
 Ordering rules
 --------------
@@ -471,9 +509,10 @@ false clear breaks isolation between transactions. The interface document gives
 the cycle-level outcome of each in its section "Where requests meet".
 
 1. A line is present for snoops from the cycle its spill is taken until the
-   cycle the L2 takes it on the drain port, or until its thread aborts. S3
-   therefore also compares against the spills whose signature bits S2 could not
-   see yet (design review finding 7).
+   cycle the L2 takes it on the drain port, or until its thread aborts or fails
+   its commit. A spill that is dropped, or whose P2 falls in its thread's abort
+   cycle, is present only until its P2. S3 therefore also compares against the
+   spills whose signature bits S2 could not see yet (design review finding 7).
 2. The S3 decision reads the valid flops directly. A drain handshake and an S3
    decision on the same line in one cycle answer conflict, and the valid bit
    clears at the end of that cycle. This is the specification's one-cycle
@@ -481,14 +520,17 @@ the cycle-level outcome of each in its section "Where requests meet".
 3. A thread's signature is cleared only when its last line is taken, or when
    it aborts or fails a commit, and never at commit start.
 4. The tag SRAMs serve a spill's P1 and P2 first, then the drain, then snoops.
-5. An abort drops the thread's spills in flight, including one taken in the
-   abort's own cycle. An abort of a thread that is committing is ignored and
-   counted. ``l2_overflow`` clears only on abort or a failed commit.
-6. The drain waits for the committing thread's spills in flight. While it runs,
-   the spill port opens only in a cycle after the L2 has held the drain back,
-   because the L2 may need to spill a line of the other thread to make room for
-   a drained one (design review finding 1). A spill of the committing thread in
-   that window is dropped and counted.
+   The data SRAMs serve a spill's P3 before the drain.
+5. An abort drops the thread's spills in P0 and P1, including one taken in the
+   abort's own cycle. A spill whose P2 falls in the abort cycle is written and
+   cleared with the rest of the thread a cycle later. An abort of a thread that
+   is committing is ignored and counted. ``l2_overflow`` clears only on abort
+   or a failed commit.
+6. The commit waits for the spills in flight. While the drain runs, the spill
+   port opens only in a cycle after the L2 has held the drain back, because the
+   L2 may need to spill a line of the other thread to make room for a drained
+   one (design review finding 1). A spill of the committing thread in that
+   window is dropped and counted.
 7. New hash seeds take effect only in a cycle in which both signatures are
    empty and no spill is in flight, and spill acceptance is held for that
    cycle. The AXI write completes at once into a pending register (design
@@ -510,7 +552,9 @@ The macros take 18 x 16.72 x 42.0 + 4 x 16.72 x 21.6 = 12,640 + 1,445 =
 registers and output buffer about 4,350, snoop, control and registers about
 900). As scan flops of 0.36 um² they take about 3,300 um². About 40,000 other
 cells at an average of 0.1 um² add 4,000 um², and repair brings the total to
-about 7,400 um². These are estimates until the first synthesis.
+about 7,400 um². These are estimates from before the first synthesis. The
+floorplan document (doc/floorplan.rst) sizes the outline from the synthesized
+netlist.
 
 At 52% utilization the core needs (14,085 + 7,400) / 0.52 = 41,300 um². With
 the long side 1.6 times the short one, the width is √(41,300 / 1.6) = 161 um and
@@ -581,7 +625,7 @@ Pins
    * - West
      - ``l2_*``, ``rst_n``
      - 1,255
-     - M4, M6
+     - M4
    * - North
      - ``snoop_*``
      - 47
@@ -590,15 +634,17 @@ Pins
      - ``axi_*``, ``axi_aresetn``, ``scan_*``
      - 140
      - M5, M7
-   * - Where the tree wants them
-     - ``clk``, ``aclk``
+   * - North, south
+     - ``clk`` above the gap between columns B and C, ``aclk`` beside the
+       AXI pins
      - 2
-     -
+     - M5
 
 The spill and drain data and check pins of words 2r and 2r + 1 lie in row
-*r*'s span on the west edge, 288 pins in 42 um. On every second M4 track
-(0.096 um) they take 27.6 um, so each row's pins fit on one layer. The
-addresses and control pins take the span of row 4 and the north band.
+*r*'s span on the west edge, 288 pins in 42 um. Spread evenly, they are
+0.146 um apart, about every third M4 track, so each row's pins fit on one
+layer. The addresses and control pins take the span of row 4 and the north
+band.
 
 Layers
 ~~~~~~
@@ -616,8 +662,10 @@ low in the RTL. With about 9,000 flops a chain is about 560 flops long, and one
 load takes about 5.6 us at 100 MHz. Chains start and end near the south edge.
 
 Clock gates (``tmob_clock_gate``, an ICGx1 with its SE input on ``scan_en``)
-sit on the signature banks of each thread, the valid array, the spill input
-registers, the drain pipeline and output buffer, and the AXI register bank.
+sit on the spill input registers and the P3 copy of the line, on each set of
+the valid and owner array, on each signature bank, on the drain's read
+register, output register and skid entries, and on the AXI slave's capture
+and seed registers.
 Flops behind a gate need no hold multiplexer. The SRAM enables are forced off
 while ``scan_en`` is high, so shift never writes a macro.
 
