@@ -21,9 +21,24 @@ the even ``clk`` edges, so aclk cycle *n* (*n* even) covers clk cycles *n* and
 *n* + 1. Paths between the two clocks are timed as synchronous paths, and the
 block has no synchronizers.
 
-Every input is registered at the edge before it feeds any logic of depth, and
-every output is driven from a flop. The ready outputs may pass through one AND
-gate with the core reset flop (``core_reset_q``).
+Every L2 and snoop input goes straight into a flop, except four that pass
+shallow logic before their flop or clock-gate enable:
+
+- ``l2_spill_valid``, into the spill handshake,
+- ``l2_commit_valid`` and ``l2_commit_thread``, into the commit handshake and
+  the commit's thread register,
+- ``l2_drain_ready``, into the drain handshake, which also clears the drained
+  entry's valid bit.
+
+On the south edge, addresses, data and strobes go straight into flops, and the
+valid and ready inputs feed the AXI slave's handshake flops through a few
+gates. ``rst_n`` is registered into the core reset flop (``core_reset_q``).
+
+Every output is driven from a flop. The ready outputs (``l2_spill_ready``,
+``l2_commit_ready``, ``snoop_req_ready``, ``axi_awready``, ``axi_wready``,
+``axi_arready``) and ``l2_drain_valid``, ``snoop_rsp_valid``,
+``l2_commit_done``, ``l2_commit_fail`` and ``l2_overflow`` pass one gate with
+``core_reset_q``, so they read 0 from the first cycle of a core reset.
 
 A line address (LA) is bits [47:6] of the physical address, 42 bits. A thread
 id is one bit. An entry is *e* = {set[6:0], way[1:0]}, from 0 to 511.
@@ -558,9 +573,9 @@ Spill
   cycle *n* − 1 the drain port had ``l2_drain_valid`` high and
   ``l2_drain_ready`` low.
 
-A spill taken in cycle *p* is in P0 in *p*, in P1 in *p* + 1 and in P2 in
-*p* + 2. The next spill can be taken in *p* + 2, so a steady stream is taken
-every second cycle. In P1 the block folds the set and reads the four tags of
+A spill taken in cycle *p* is in P0 in *p*, in P1 in *p* + 1, in P2 in
+*p* + 2 and in P3 in *p* + 3. The next spill can be taken in *p* + 2, so a
+steady stream is taken every second cycle. In P1 the block folds the set and reads the four tags of
 the set. In P2 it compares the four stored codewords with the line's, reads the
 valid and owner flops, and picks one outcome for a spill of thread T:
 
@@ -590,12 +605,13 @@ valid and owner flops, and picks one outcome for a spill of thread T:
      - Otherwise (the set is full).
      - Dropped. ``l2_overflow[T]`` is set and OVERFLOW_DROPS counts it.
 
-A written spill (rule 2 or 4) sets its four signature bits at the end of P2,
-and its valid and owner bits by the end of *p* + 3, in time for every snoop
-that must find the line (see Snoop) and for the next spill to the same set. A
-dropped spill sets ``l2_overflow[T]``, which is high at the port from *p* + 3.
-It still completed its handshake, and the L2 sees nothing of it but
-``l2_overflow``.
+A written spill (rule 2 or 4) has its tag written in P2 and its four signature
+bits set at the end of P2. Its data and check bits are written in P3
+(*p* + 3), and its valid and owner bits are set at the end of P3, in time for
+every snoop that must find the line (see Snoop) and for the P2 of the next
+spill to the same set. A dropped spill sets ``l2_overflow[T]`` at the end of P2,
+and it is high at the port from *p* + 3. The spill still completed its
+handshake, and the L2 sees nothing of it but ``l2_overflow``.
 
 A spill of thread T taken while T's commit is active, from the cycle after the
 commit handshake to the cycle before the done pulse (see Commit and drain), is
@@ -631,10 +647,11 @@ cycle. For each thread *t*, with ``sig_hit[t]`` the signature result (forced to
   *t*, and has *d* ≤ 2 against the snoop's codeword. The tags are read in S2,
   and valid and owner in S3.
 - The in-flight result is 1 when a spill of *t* with the same LA was taken in
-  cycle *c* or *c* + 1, unless an abort of *t* sampled in cycle *c* + 2 or
-  earlier dropped it. This covers the spill whose signature bits were not yet
-  set when S2 read them. A spill that P2 later drops for overflow or as a
-  protocol error still counts.
+  cycle *c* or *c* + 1, unless an abort of *t* sampled from the spill's own
+  cycle to *c* + 2 (the snoop's S2) removes it. This covers the spill whose
+  signature bits were not yet set when S2 read them. A spill that P2 later
+  drops for overflow or as a protocol error still counts. A spill taken in
+  *c* whose P2 meets an abort in *c* + 2 does not (see Abort).
 - The tags are taken in S2 when a spill is in P1 or P2 in that cycle (taken in
   *c* or *c* + 1), or when the drain reads a tag in that cycle. The drain reads
   one tag in D1 of each line it sends. A testbench that does not model the
@@ -646,8 +663,10 @@ From this rule follow the guarantees that verification checks:
 - No false clear. A line that a spill of thread *t* writes (rule 2 or 4) is
   present for every snoop taken from the cycle its spill was taken until the
   cycle in which the L2 takes it on the drain port (a snoop whose S3 falls in
-  that cycle still answers conflict), or until an abort of *t* removes it (see
-  Abort). Such a snoop answers ``snoop_rsp_conflict[t]`` = 1.
+  that cycle still answers conflict), or until an abort or a failed commit of
+  *t* removes it (see Abort and Commit and drain). Such a snoop answers
+  ``snoop_rsp_conflict[t]`` = 1. A spill that is dropped, or whose P2 falls in
+  the cycle of its thread's abort, is present only until its P2.
 - No conflict without cause. ``snoop_rsp_conflict[t]`` = 1 only with a
   signature hit of *t* as of S2, or with an in-flight spill as above.
 - With no spill taken in *c* or *c* + 1 and no commit active in *c* + 2, the
@@ -668,11 +687,12 @@ from *c* + 1 to *d* − 1 and high again in *d*, so the next commit can be taken
 in the cycle of the done pulse. STATUS.COMMIT_ACTIVE reads 1 from *c* + 1 to
 *d* − 1. Commits of the two threads are taken one at a time.
 
-The commit starts its drain (D0) in cycle *s*, once no spill of T taken in *c*
-or earlier is in P0 to P2, and at most six cycles after *c*. Such a spill
-belongs to the commit and is drained if it was written. The block may take a
-cycle or two more than the spills need, to bring its search summaries up to
-date. The commit then ends in one of three ways:
+The commit starts in cycle *s*, the first cycle from *c* + 1 on in which no
+spill of either thread used the arrays (P1 to P3) in that cycle or the one
+before, and T was not cleared in the one before. So *s* is *c* + 1 at the
+earliest and *c* + 5 at the latest (a spill taken in *c* holds the arrays in
+*c* + 1 to *c* + 3). A spill of T taken in *c* or earlier belongs to the commit
+and is drained if it was written. The commit then ends in one of three ways:
 
 .. list-table::
    :header-rows: 1
@@ -682,11 +702,12 @@ date. The commit then ends in one of three ways:
      - Outcome
    * - ``l2_overflow[T]`` = 1
      - The commit fails. T's valid bits, its signature and ``l2_overflow[T]``
-       clear at the end of *s*. In *d* = *s* + 1, ``l2_commit_done``,
+       clear at the end of *s*, so snoops whose S3 falls in *s* + 1 or later
+       no longer see T's lines. In *d* = *s* + 1, ``l2_commit_done``,
        ``l2_commit_fail`` and ``l2_done_thread`` = T pulse. No line is sent.
    * - T has no valid line
-     - In *d* = *s* + 1, ``l2_commit_done`` pulses with ``l2_commit_fail`` = 0.
-       T's signature is empty already.
+     - T's signature clears at the end of *s*. In *d* = *s* + 1,
+       ``l2_commit_done`` pulses with ``l2_commit_fail`` = 0.
    * - Otherwise
      - The drain sends every valid line of T once, in increasing entry order,
        and the commit ends with the done pulse described below.
@@ -701,18 +722,24 @@ the last line in cycle *h*, T's signature clears at the end of *h*, and
 ``l2_commit_done`` pulses in *d* = *h* + 1 with ``l2_commit_fail`` = 0 and
 ``l2_done_thread`` = T.
 
-The drain runs at one line a cycle. A line found in D0 is read in D1,
-registered in D2, corrected in D3, and offered from the output buffer in D4,
-four cycles after D0 when the L2 keeps ``l2_drain_ready`` high. This pipeline
-timing is the design's intent. At the ports, verification checks the order,
-the payload, the done pulse in *h* + 1 and the throughput bound. For a full
-512-line commit with ``l2_drain_ready`` always high, *h* − *c* + 1 is at most
-530 (printed as ``FIGURE drain_cycles``).
+The drain runs at one line a cycle. The search finds the first group of 16
+entries that holds a line of T in *s* and fetches it in *s* + 1. D0 picks the
+first line in *s* + 2, D1 reads it, D2 registers the read, D3 corrects it, and
+the output register offers it in *s* + 6. So the first line is offered in
+*c* + 7 at the earliest, and later lines follow one a cycle while the L2 keeps
+``l2_drain_ready`` high. A full 512-line commit with ``l2_drain_ready`` always
+high and the arrays idle at the handshake has *h* − *c* + 1 = 519, and the
+specification's bound is 530 (printed as ``FIGURE drain_cycles``). At the
+ports, verification checks the order, the payload, the done pulse in *h* + 1
+and that bound.
 
 Snoops never delay the drain. During a commit the spill port opens only as
 given under Spill, so that the L2 can spill a line of the other thread while it
-holds the drain back. Such a spill takes the tags and the data SRAMs in P1 and
-P2, and the drain waits for it.
+holds the drain back. Such a spill takes the tags in P1 and P2 and the data
+SRAMs in P3, and the drain's D1 waits for it. Lines that D1 has read and the
+L2 has not yet taken sit in D2, D3, the output register and a skid buffer of
+three entries behind it. D1 reads only while fewer than four such lines are
+held, so the drain never loses a line however long the L2 holds it back.
 
 Abort
 ~~~~~
@@ -724,13 +751,18 @@ An abort of thread T is sampled in cycle *a* and is always taken.
 - Otherwise T's valid bits, its signature and ``l2_overflow[T]`` clear at the
   end of *a* + 1, and ``l2_overflow[T]`` is low at the port from *a* + 2.
   Snoops taken in *a* − 1 or later no longer see T's lines as present.
-- Every spill of T taken in *a* or earlier whose P2 falls in *a* or later is
-  dropped. The abort is registered at the edge, so a spill whose P2 falls in
-  *a* itself is still written and its P2 events are counted. Its line,
-  signature bits and any overflow are removed with the rest at the end of
-  *a* + 1, and ``l2_overflow[T]`` can therefore be high in *a* + 1 alone.
-  Spills whose P2 falls in *a* + 1 or *a* + 2 are neither written nor
-  counted.
+- Every spill of T taken in *a* or earlier whose P2 falls in *a* + 1 or
+  *a* + 2 (a spill in P0 or P1 in cycle *a*) is dropped. It is not written and
+  counts no spill outcome, though a protocol error judged at its acceptance is
+  still counted.
+- The abort is registered at the edge, so a spill of T whose P2 falls in *a*
+  itself is written. Its tag and signature bits are written, its P2 events are
+  counted, and a drop sets ``l2_overflow[T]``. Its valid bit is never seen,
+  because its P3 falls in *a* + 1, and its signature bits and any overflow are
+  cleared with the rest of T at the end of *a* + 1. ``l2_overflow[T]`` can
+  therefore be high in *a* + 1 alone. For snoops the spill counts as dropped
+  by the abort. It is present only until its P2, and the in-flight compare of
+  a snoop whose S2 falls in *a* leaves it out.
 
 ``l2_overflow[T]`` is set only by a spill of T dropped under rule 1, 3 or 5,
 and it clears only on an abort of T or a failed commit of T.
@@ -758,10 +790,10 @@ handshake.
   taken earlier proceeds. A new SIG_FILTER_EN applies to snoops whose S2 falls
   in W + 3 or later, that is, snoops taken in W + 1 or later.
 
-Each counter event is counted in one clk cycle within a short window after the
-event that causes it. A clear applied in a cycle inside an event's window may
-or may not erase that event. Outside the window the rule under Counter clear
-against an event is exact.
+Each counter event is counted in one clk cycle after the event that causes it.
+The table gives that cycle, or for a drained line a window that holds it.
+Below, *p* is the cycle in which a spill is taken, *a* the cycle in which an
+abort is sampled, and *h* the cycle in which the L2 takes a drained line.
 
 .. list-table::
    :header-rows: 1
@@ -770,15 +802,13 @@ against an event is exact.
    * - Event
      - Window in which it is counted
    * - Spill outcome (overflow, tag corrected or uncorrectable)
-     - *p* + 2 to *p* + 3
+     - *p* + 3
    * - Spill of a thread during its own commit
-     - *p* + 1 to *p* + 3
+     - *p* + 2
    * - Abort of a thread during its own commit
-     - *a* + 1 to *a* + 2
-   * - Drain corrections and poisoned words or tags
-     - D3 of the line to two cycles after it. D3 is one cycle before the line
-       is first offered when the output buffer is empty, and earlier when the
-       L2 has held the drain back.
+     - *a* + 2
+   * - Corrected and poisoned words and tags of a drained line
+     - *h* to *h* + 2 (the block counts them in *h* + 2)
 
 Worked examples
 ---------------
@@ -808,17 +838,22 @@ Thread 0 spills LA 0x123_4567_89AB (set 0x1D) in cycle 10 and LA 0x1 (set
    * - 12
      - ``l2_spill_ready`` high. The second line is taken.
      - P2 of the first line. All ways are invalid, so rule 4 picks way 0,
-       entry 116. Data bank 0 and check macro 0 are written at row 58, tag
-       macro 0 at row 0x1D, and the entry is marked valid with owner 0.
-       Signature bits 101, 251, 16 and 122 of thread 0 are set at the end of
-       the cycle. P0 of the second line.
+       entry 116. Tag macro 0 is written at row 0x1D, and signature bits 101,
+       251, 16 and 122 of thread 0 are set at the end of the cycle. P0 of the
+       second line.
    * - 13
      - ``l2_spill_ready`` low.
-     - P1 of the second line, set 0x01.
+     - P3 of the first line. Data bank 0 and check macro 0 are written at row
+       58, and entry 116 is marked valid with owner 0 at the end of the cycle.
+       P1 of the second line, set 0x01.
    * - 14
      - ``l2_spill_ready`` high.
      - P2 of the second line. Way 0 of set 0x01, entry 4, with signature bits
        231, 3, 79 and 108.
+   * - 15
+     -
+     - P3 of the second line. Bank 0 row 2 is written, and entry 4 is valid
+       from cycle 16.
 
 Snoop example
 ~~~~~~~~~~~~~
@@ -857,8 +892,8 @@ A snoop of LA 0x123_4567_89AB is taken in cycle 16.
 Commit drain example
 ~~~~~~~~~~~~~~~~~~~~
 
-Thread 0 commits in cycle 22, and its drain starts in *s* = 24. Two snoops of
-LA 0x1 are taken in cycles 25 and 27.
+Thread 0 commits in cycle 22, while the arrays are idle, so the commit starts
+in *s* = 23. Two snoops of LA 0x1 are taken in cycles 26 and 27.
 
 .. list-table::
    :header-rows: 1
@@ -873,42 +908,48 @@ LA 0x1 are taken in cycles 25 and 27.
      -
    * - 23
      - ``l2_commit_ready`` low until the done pulse.
-     - The drain waits one cycle for its search summaries.
+     - *s*. No spill used the arrays in 22 or 23 and ``l2_overflow[0]`` is 0.
+       The search finds group 0 (entries 0 to 15).
    * - 24
      -
-     - D0 finds entry 4, the lowest valid entry of thread 0.
+     - Group 0 is fetched, with entry 4. The search finds group 7 (entries 112
+       to 127).
    * - 25
-     - First snoop of LA 0x1 taken.
-     - D1 reads entry 4 (bank 0 row 2, tag macro 0 row 1). D0 finds entry 116.
-   * - 26
      -
-     - D2 of entry 4, D1 of entry 116.
+     - D0 picks entry 4. Group 7 is fetched, with entry 116.
+   * - 26
+     - First snoop of LA 0x1 taken.
+     - D1 reads entry 4 (bank 0 row 2, check macro 0, tag macro 0 row 1). D0
+       picks entry 116, the last line.
    * - 27
      - Second snoop of LA 0x1 taken.
-     - D3 corrects entry 4. The first snoop is in S2 and hits thread 0. The
-       tags are free, so they are read.
+     - D2 of entry 4. D1 reads entry 116.
    * - 28
+     -
+     - D3 corrects entry 4. The first snoop is in S2 and hits thread 0. No
+       spill or D1 holds the tags, so they are read.
+   * - 29
      - ``l2_drain_valid`` high with LA 0x1 and ``l2_drain_last`` = 0. The L2
        takes it (*h* for entry 4).
      - The first snoop is in S3. Entry 4 is still valid, so the result is
-       2'b01. Valid[4] clears at the end of the cycle.
-   * - 29
-     - LA 0x123_4567_89AB with ``l2_drain_last`` = 1. The L2 takes it, so
-       *h* = 29.
-     - The second snoop is in S2 and hits thread 0, and the tags are free.
-       Valid[116] and the signature of thread 0 clear at the end of the
-       cycle.
+       2'b01. Valid[4] clears at the end of the cycle. The second snoop is in
+       S2, hits thread 0 and reads the tags.
    * - 30
+     - LA 0x123_4567_89AB with ``l2_drain_last`` = 1. The L2 takes it, so
+       *h* = 30.
+     - The second snoop is in S3. Valid[4] is clear, so the exact result is
+       2'b00. Valid[116] and the signature of thread 0 clear at the end of the
+       cycle.
+   * - 31
      - ``l2_commit_done`` high, ``l2_commit_fail`` = 0, ``l2_done_thread`` = 0,
        and ``l2_commit_ready`` high again. ``snoop_rsp_conflict`` = 2'b01 for
        the first snoop.
-     - The second snoop is in S3. Valid[4] is clear, so the exact result is
-       2'b00.
+     -
    * - 32
      - ``snoop_rsp_conflict`` = 2'b00 for the second snoop.
      -
 
-Here *h* − *c* + 1 = 8. For 512 lines the same pipeline gives 518.
+Here *h* − *c* + 1 = 9. For 512 lines the same pipeline gives 519.
 
 Where requests meet
 -------------------
@@ -963,9 +1004,13 @@ A spill of thread T to line L is taken in cycle *p*, and a snoop of L in cycle
        taken and the answer is conflict anyway.
 
 A spill that P2 drops for overflow or as a protocol error still answers 1 at
-*c* − *p* = −1 and 0, and has no effect on snoops taken later. A spill dropped
-by an abort sampled in cycle *a* answers 1 at *c* − *p* = −1 only when
-*a* = *c* + 3, which is too late for S3 to see it.
+*c* − *p* = −1 and 0, and has no effect on snoops taken later. An abort of T
+sampled in cycle *a* from *p* to *p* + 2 removes the spill from the in-flight
+compare of every snoop whose S2 falls in *a* or later. So at *c* − *p* = 0 and
+−1 the spill answers 0 when *a* ≤ *c* + 2, and 1 only in the one remaining case
+*c* − *p* = −1 with *a* = *c* + 3, a safe false conflict. For example, with a
+spill of X and a snoop of X both taken in cycle 0 and an abort of T in cycle 2,
+the snoop answers 2'b00 in cycle 5.
 
 Snoop against drain on one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -982,8 +1027,8 @@ Commit or abort against a spill in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A spill of T taken before or in the cycle of T's commit handshake belongs to
-  the commit. The drain starts only after its P2, so it is drained wherever its
-  entry lies. If its P2 overflows, the commit fails.
+  the commit. The commit starts only after the spill's P3, so it is drained
+  wherever its entry lies. If its P2 overflows, the commit fails.
 - A spill of T taken from *c* + 1 to *d* − 1 is a protocol error (see Spill).
 - A spill of the other thread taken in any of those cycles is handled as usual.
 - An abort of T in cycle *a* drops the spills of T in flight as given under
@@ -1002,9 +1047,10 @@ Abort against a commit of the same thread
    * - *a* from *c* to *d* − 1, the handshake cycle included
      - Ignored and counted in PROTOCOL_ERRORS. The commit completes.
    * - *a* = *c* − 1
-     - The abort clears T at the end of *c*, before the drain starts. The
-       commit sends only a spill of T taken in *c*, if there is one, and
-       otherwise ends with a done pulse without fail.
+     - The abort clears T at the end of *c*, and the commit starts in
+       *c* + 2 at the earliest. The commit sends only a spill of T taken in
+       *c*, if there is one, and otherwise ends with a done pulse without
+       fail.
    * - *a* ≤ *c* − 2 or *a* ≥ *d*
      - Independent. The abort clears whatever T holds at that time.
 
@@ -1050,8 +1096,9 @@ Counter clear against an event
 
 A write to a counter is applied in clk cycle W + 2 and wins over an event
 counted in that cycle, so the counter reads 0 from W + 3. Events counted from
-W + 3 on are kept. Where the clear falls inside an event's counting window (see
-Register access), that event may or may not survive it.
+W + 3 on are kept. The counting cycles are given under Register access. The
+counts of a drained line whose window holds W + 2 may or may not survive the
+clear.
 
 Resets
 ------
