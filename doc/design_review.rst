@@ -33,9 +33,11 @@ covers it. The last two rows were examined and are not faults.
        clears, and snoops answer clear. With an abort in *c*, the spill
        survives and is drained at the next commit.
      - High
-     - D0 waits until no spill of the thread is in P0 to P2, including one
-       taken in the commit's own cycle. An abort drops every spill of its
-       thread in flight, including one taken in its own cycle.
+     - The commit starts only once no spill has held the arrays in that cycle
+       or the one before, so a spill taken in the commit's own cycle is
+       written and then drained. An abort drops every spill of its thread in
+       P0 and P1, including one taken in its own cycle, and clears a spill in
+       P2 with the rest of the thread.
      - ``test=ordering``, cases ``spill_with_commit_below``,
        ``spill_with_commit_above``, ``spill_with_abort_below``,
        ``spill_with_abort_above``
@@ -82,8 +84,10 @@ covers it. The last two rows were examined and are not faults.
      - Spills, then the drain, own the tags. A snoop that hits a signature
        while the tags are taken answers conflict for the threads that hit,
        without the exact check.
-     - ``test=drain_snoop``: a full 512-line commit with a snoop every cycle,
-       every response checked, drained within 530 cycles
+     - ``test=drain_snoop``, case ``drain_with_snoops``: a full 512-line
+       commit with a snoop every cycle and every response checked, drained
+       within 530 cycles. ``test=workload``, case ``fill_and_drain``:
+       ``FIGURE drain_cycles`` 519 for 512 lines
    * - 7
      - A spill could start P1 only with no snoop in S1 or S2. With one snoop a
        cycle, each spill waited four cycles and then closed the snoop port for
@@ -93,9 +97,10 @@ covers it. The last two rows were examined and are not faults.
      - Medium
      - The guard is gone (finding 6). S3 also compares against every spill
        whose signature bits were not yet set when S2 read the signatures.
-     - ``test=workload``, ``FIGURE spill_interval`` measured with a snoop
-       every cycle. ``test=ordering``, cases ``snoop_meets_spill_p1``,
-       ``snoop_meets_spill_p2``
+     - ``test=workload``, case ``fill_and_drain``: 512 spills with a snoop
+       every cycle give ``FIGURE spill_interval`` 2, and the run gives
+       ``FIGURE snoop_latency`` 5. ``test=ordering``, cases
+       ``snoop_meets_spill_p1``, ``snoop_meets_spill_p2``
    * - 8
      - ``rst_n`` is first sampled low on a clk edge between two aclk edges.
        The clk logic is in reset at once, but the AXI ready outputs, launched
@@ -127,9 +132,9 @@ covers it. The last two rows were examined and are not faults.
      - Medium
      - SRAM paths are budgeted at 1.4 times typical, with the compare in P2
        and S3. Figures that rest on the SRAM model are marked as estimates.
-     - The placed timing report recorded in runs/, in which every SRAM read
-       path keeps at least 80 ps of setup slack at the slow corner, and the
-       routed report after it
+     - Run place-1 in runs/, with the placed setup slack of every SRAM read
+       path at the slow corner against the 80 ps margin, and the routed
+       timing after it
    * - 11
      - Two stacked 128x64 tag macros are 43.2 um high, against a 42 um row.
      - Medium
