@@ -40,10 +40,12 @@ cycle: a spill (thread and line), a commit, an abort, the drain ready, a snoop
 and a seed write. The state holds what the block holds: valid, owner and tag of
 both ways, the signatures, the overflow flags, the pending seed and the abort's
 clear in the next cycle, the spills in P1 and P2, the snoop in S1 to S3, the
-commit state and drain pointer, D1 to D3, the skid buffer of four lines that
-drives D4, and the flop that records a cycle in which the L2 held the drain
-back. It has only the stalls and bypasses that the interface specification
-(:doc:`interface`) gives:
+commit state and drain pointer, D1 to D3, a skid buffer of four lines whose
+head drives D4 (the RTL's output register and the three skid entries behind
+it), and the flop that records a cycle in which the L2 held the drain back.
+It has only the stalls and bypasses that the interface specification
+(doc/interface.rst) gives, and where the RTL differs in detail the difference
+is listed under What the models leave out. The model has:
 
 - tag priority spill, then drain, then snoop (a snoop that hits while a spill
   is in P1 or P2, or D1 reads a tag, answers conflict without the exact check),
@@ -69,8 +71,9 @@ drained lines and done, and that a commit can always end. The checks on the
 drain pipeline, the exact answer and the drain rate are in the pipeline model
 only, and those of a legal spill and a running drain in the message model
 only. The last column names the broken variant in ``model/run.sh`` that makes
-each check fail, so that every check has been seen to fail once. ``model/run.sh --broken`` builds every variant and
-passes only when each fails on the property named. The variants change one
+each check fail, so that every check has been seen to fail once.
+``model/run.sh --broken`` builds every variant and passes only when each fails
+on the property named. The variants change one
 rule of the block, or of the protocol where that is the point (a rule change
 is marked as such).
 
@@ -155,7 +158,8 @@ A present line is defined as in the interface specification. A line is present
 for a snoop from its spill's acceptance cycle until the cycle in which the L2
 accepts it on the drain port, or until its thread's abort or failed commit
 clears it. A spill that is dropped (overflow, protocol error or abort) is
-present only until its P2.
+present only until its P2, and so is a spill whose P2 falls in the cycle of its
+thread's abort.
 
 Results
 -------
@@ -193,13 +197,15 @@ The specification left these points open, and the models take them as below.
 - A spill is judged a protocol error at acceptance, from the commit state in
   its P0 cycle.
 - The in-flight compare captures the spills in P1 and P2 when S2 reads the
-  signatures, not the one in P0, which S3 would see as written anyway.
+  signatures, not the one in P0, which was taken after the snoop and is not
+  present for it.
 - A spill takes its hash seed at acceptance, and a snoop uses the seed in force
   in S1. A seed switch empties both signatures in the model, because bits set
   under the old seeds cover no line under the new ones.
 - D1 stalls while a spill is in P1 or P2 (the data and tag SRAMs are shared).
   D0 issues only when D1 is free, and the skid buffer gives D0 a credit of four
-  lines.
+  lines, counted from D1. The RTL counts its credit of four from the D1 read,
+  so it can hold one more line waiting in D1.
 - In the message model the L2's own lines of the committing thread count as
   committed from the first drained line, so they never block its way.
 - The L2 may start the next transaction of a thread in the thread's done cycle
@@ -220,17 +226,30 @@ What the models leave out
   are not modelled.
 - Signature false hits: a signature is the exact set of the thread's lines, so
   the models never see a false hit that the exact check must clear.
-- More sets, ways or lines, the drain's search across groups and the extra
-  cycles that the RTL's D0 may take before its search is ready.
+- More sets, ways or lines, the drain's search across groups, and the RTL's
+  start condition. In the model D0 starts once no spill of the committing
+  thread is in P0 to P2. The RTL starts the commit once no spill of either
+  thread has used the arrays in that cycle or the one before and the thread was
+  not cleared in the one before, at most five cycles after the handshake, and
+  then searches for two cycles before its first D0.
+- The spill's P3. The RTL writes the tag in P2 and the data and check bits in
+  P3, sets valid and owner at the end of P3, and stalls D1 for P3 as well. The
+  model writes the whole entry at the end of P2. The later valid bit is still
+  in time for the next spill's P2 and for every snoop that must find the line.
+  A snoop whose S2 falls in P3 sees the signature bits and reads the valid bit
+  in S3, after P3, and an earlier one finds the spill in flight.
 - Resets, the AXI port, SPILL_EN and SIG_FILTER_EN.
 - Data values in the pipeline model, where a flag marks each copy that is older
   than the L2's last spill of the line.
-- A spill whose P2 falls in the cycle of its thread's abort. The interface
-  specification has the block write it and clear it with the thread at the end
-  of *a* + 1, where the model drops it. The difference shows only in *a* + 1: a
-  spill of the other thread to the same line whose P2 falls in that cycle
-  finds the line and is dropped for overflow. That is safe (the other thread's
-  commit fails), but the model does not cover it.
+- A spill whose P2 falls in the cycle *a* of its thread's abort. The RTL
+  writes its tag and signature bits, counts its P2 events and may set
+  ``l2_overflow``, and clears the signature bits and the flag with the rest of
+  the thread at the end of *a* + 1. Its valid bit is never set, because its
+  P3 falls in *a* + 1. The model takes the other reading and drops the spill
+  in P2, so it is never written. Both are safe. The RTL's reading shows at the
+  ports only in *a* + 1, where ``l2_overflow`` may read high for that one
+  cycle and a snoop whose S2 falls in *a* + 1 may hit the signature bits and
+  answer a false conflict if the tags are taken.
 
 Counterexamples
 ---------------
@@ -318,21 +337,26 @@ present for good:
 No block can answer conflict for T1 here, since T1 holds nothing. The same held
 for the lines of a failed commit, which were never drained. The rule now says
 that a dropped spill is present only until its P2, and that a failed commit
-ends the presence of its thread's lines at the end of its D0 cycle.
+ends the presence of its thread's lines at the end of its start cycle.
 
 Abort in S2 and the in-flight compare (undecided)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 T0 spills X and a snoop of X is taken in cycle 0, and T0 aborts in cycle 2,
-which drops X in its P2. The rules did not say whether that abort removes X
-from the in-flight compare. With the compare masked by the abort in S2, the
-snoop answered 2'b00 in cycle 5. Under the presence rule of the time (an aborted
-line is gone for snoops whose S3 is *a* + 2 or later) X was still present in
-S3 (cycle 3), so this was a false clear. The rule now says that S2 captures the
-spills in P1 and P2 as they are in that cycle, and only an abort sampled before
-S2 removes them. With the new presence rule for dropped spills, the masked
-compare is safe as well (a variant of the pipeline model with the mask, run by
-hand, passes with 138,250 states).
+the spill's P2 and the snoop's S2. The rules did not say whether that abort
+removes X from the in-flight compare. With the compare masked by the abort,
+the snoop answered 2'b00 in cycle 5. Under the presence rule of the time (an
+aborted line is gone for snoops whose S3 is *a* + 2 or later) X was still
+present in S3 (cycle 3), so this was a false clear.
+
+The rule now says that a spill dropped by an abort, or whose P2 falls in the
+abort cycle, is present only until its P2, so both answers are safe. The RTL
+masks the compare: an abort sampled in S2 or earlier removes its thread's
+spills from it, and the snoop of this trace answers 2'b00. The pipeline model
+follows the other safe reading, in which only an abort sampled before S2
+removes a spill, and answers 2'b01. A variant of the pipeline model with the
+RTL's mask, run by hand, also passes, with 138,250 states. The bench case
+``abort_in_spill_s2`` expects 2'b00.
 
 Spill in the done cycle (undecided)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,6 +405,8 @@ Drain rate check off by one (model)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first form of the rate check expected the first line three cycles after
-D0. The pipeline offers it four cycles after D0 (D0 in *s*, D1 in *s* + 1, D2
-in *s* + 2, D3 in *s* + 3, offered from the skid buffer in *s* + 4). The check
-now expects four cycles and then one line a cycle.
+D0. The pipeline offers it four cycles after D0 (D0 in cycle *n*, D1 in
+*n* + 1, D2 in *n* + 2, D3 in *n* + 3, offered from the skid buffer in
+*n* + 4). The check now expects four cycles and then one line a cycle. The RTL
+has the same four cycles from D0, with its D0 two cycles after the commit
+starts.
