@@ -3,7 +3,7 @@ Verification
 
 The testbench (``tmob_tb``) drives the block only at its ports and judges it
 only at its ports. It was written from the interface specification
-(:doc:`interface`), not from the RTL. A reference model in SystemVerilog keeps
+(doc/interface.rst), not from the RTL. A reference model in SystemVerilog keeps
 what the block should hold, and three scoreboards compare every cycle of the
 ports with it. Directed cases place requests on the cycles where the design
 review found faults, and random runs mix all traffic. Every run ends with
@@ -164,16 +164,17 @@ check failed while it ran.
      - A full 512-line commit with a snoop every cycle, half of them to the
        lines around the drain pointer (design review 6).
    * - ``ordering``
-     - ``spill_with_commit_below``, ``_above``, ``spill_with_abort_below``,
-       ``_above``
+     - ``spill_with_commit_below``, ``spill_with_commit_above``,
+       ``spill_with_abort_below``, ``spill_with_abort_above``
      - A spill in the cycle of its own thread's commit or abort, below and
        above the other line of the thread (design review 2).
    * -
-     - ``overflow_then_commit_1``, ``_2``, ``_3``
+     - ``overflow_then_commit_1``, ``overflow_then_commit_2``,
+       ``overflow_then_commit_3``
      - The fifth spill to a full set, and a commit one, two and three cycles
        after it, which must fail (design review 3).
    * -
-     - ``snoop_meets_spill_p1``, ``_p2``
+     - ``snoop_meets_spill_p1``, ``snoop_meets_spill_p2``
      - A snoop in S2 while the spill of its line is in P1 or P2 (design
        review 7).
    * -
@@ -193,7 +194,7 @@ check failed while it ran.
        bit positions of every way, and the drain corrects a flip at every
        tag, data and check bit.
    * - ``seeds``
-     - ``seed_write_p0``, ``_p1``, ``_p2``
+     - ``seed_write_p0``, ``seed_write_p1``, ``seed_write_p2``
      - A seed write applied while a spill is in P0, P1 or P2, then snoops of
        the line, SEED_PENDING, and a line spilled after the switch (design
        review 5).
@@ -274,8 +275,10 @@ Choices where the specification leaves room
 - A drained line with an uncorrectable tag may count its clean words in
   DATA_UNCORRECTABLE or not.
 - A spill taken in *c* whose P2 meets an abort in *c* + 2 does not count as
-  present for a snoop taken in *c*, and that snoop may answer either way for
-  it, as the protocol model leaves the case open.
+  present for a snoop taken in *c*. The interface specification removes it
+  from that snoop's in-flight compare, so the block answers 0 for it. The
+  scoreboard accepts either answer there, and the case ``abort_in_spill_s2``
+  checks the exact answer, 2'b00.
 
 What is not checked
 -------------------
