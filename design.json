@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/tmob_func.sdc",
-      "flow/constraints/tmob_shift.sdc"
+      "flow/constraints/tmob_func.sdc"
     ]
   },
   "goal": {

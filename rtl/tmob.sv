@@ -4,7 +4,7 @@
 // with ECC corrected, or on abort dropped in one cycle. Every port is registered at its edge.
 
 module tmob #(
-  parameter int SIG_BITS = 1024
+  parameter int SIG_BITS = 768
 ) (
   // Clocks and resets
   input  logic         clk,

@@ -45,7 +45,7 @@ package tmob_tb_cases_regs_pkg;
       mismatches = 0;
       expect_read(ADDR_CTRL, 32'h0000_0003);
       expect_read(ADDR_STATUS, 32'h0000_0000);
-      expect_read(ADDR_PARAMS, 32'h0200_0400);
+      expect_read(ADDR_PARAMS, PARAMS_VALUE);
       for (int b = 0; b < 4; b++)
         expect_read(ADDR_SEED0 + 12'(4 * b), SEED_RESET[b]);
       for (int i = 0; i < 6; i++)
@@ -100,7 +100,7 @@ package tmob_tb_cases_regs_pkg;
       expect_write(ADDR_PARAMS, 32'h0, 4'hF, RESP_SLVERR);
       expect_write(12'h040, 32'h0, 4'hF, RESP_SLVERR);
       expect_write(ADDR_SEED0 + 12'h2, 32'h0, 4'hF, RESP_SLVERR);
-      expect_read(ADDR_PARAMS, 32'h0200_0400);
+      expect_read(ADDR_PARAMS, PARAMS_VALUE);
       expect_read(ADDR_STATUS, 32'h0);
       wait_quiet();
       void'(report.end_case(mismatches == 0, $sformatf("%0d accesses differ", mismatches)));

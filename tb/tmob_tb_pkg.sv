@@ -9,7 +9,7 @@ package tmob_tb_pkg;
   localparam int ENTRIES = 512;
   localparam int SETS = 128;
   localparam int WAYS = 4;
-  localparam int SIG_BITS = 1024;
+  localparam int SIG_BITS = 768;
   localparam int BANK_BITS = SIG_BITS / 4;
 
   typedef bit [41:0] line_t;
