@@ -465,8 +465,9 @@ is (h_b * BANK) >> 16. For BANK = 256 this is h_b[15:8].
 A spill that is written sets bit index_b of bank *b* of its thread, for all
 four banks, at the end of its P2 cycle. A snoop hits thread *t* when all four
 of its bits are set in that thread's banks. With the reset seeds and
-``SIG_BITS`` = 1024, LA 0x123_4567_89AB has the indices 101, 251, 16 and 122,
-and LA 0x1 has 231, 3, 79 and 108.
+``SIG_BITS`` = 768 (BANK 192), LA 0x123_4567_89AB has the indices 75, 188, 12
+and 91, and LA 0x1 has 173, 2, 59 and 81. With ``SIG_BITS`` = 1024 they would be
+101, 251, 16 and 122, and 231, 3, 79 and 108.
 
 Registers
 ---------
@@ -501,7 +502,7 @@ Addresses are byte addresses of 32-bit registers.
      - PARAMS
      - RO
      - 0x0200_0400
-     - [15:0] ``SIG_BITS`` (1,024 by default). [31:16] entries, 512.
+     - [15:0] ``SIG_BITS`` (768 as built). [31:16] entries, 512.
    * - 0x010 to 0x01C
      - SEED0 to SEED3
      - RW
@@ -814,7 +815,7 @@ Worked examples
 ---------------
 
 The three examples run in sequence on an empty block after reset, with the
-reset seeds, ``SIG_BITS`` = 1024 and the L2 always ready.
+reset seeds, ``SIG_BITS`` = 768 and the L2 always ready.
 
 Spill example
 ~~~~~~~~~~~~~

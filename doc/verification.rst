@@ -289,7 +289,7 @@ What is not checked
   seed switch.
 - The latency of AXI responses, beyond their order and count.
 - Counter saturation, which needs 2^32 events.
-- Scan (``scan_en`` stays low) and any ``SIG_BITS`` other than 1,024, since
+- Scan (``scan_en`` stays low) and any ``SIG_BITS`` other than 768, since
   the bench does not override parameters.
 
 Each check was seen to fail once: a copy of the block built under build/ with

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the slow
+corner (SS) with OCV and uncertainty in; hold is at the fast corner (FF). Area is
+the standard-cell area without macros. A dash means the stage did not reach
+that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - synth-1
+     - 7f4528d
+     - synthesis, ``SIG_BITS`` 512 to 1,280
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`synth-1`
+   * - place-1
+     - eb0e700
+     - placement
+     - +3.2
+     - 0
+     - -9.0 (before the tree)
+     - 0 (estimate)
+     - -
+     - 7,378
+     - :doc:`place-1`
