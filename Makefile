@@ -22,4 +22,5 @@ early: $(TMOB_BUILD)/3_place.odb
 
 # Protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	model/run.sh
