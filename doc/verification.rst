@@ -299,3 +299,29 @@ a wrong done thread, a cleared overflow, a ready high in P1 or during a drain
 or a reset, an AXI ready high while a response is owed, a flipped read data
 bit, a wrong response code, a payload changed while held back) failed at least
 one run, with the error naming the check.
+
+Known weaknesses
+----------------
+
+These were found by probes of the bench and are not fixed yet.
+
+- Mutant runs: with the default draw every mutant of both groups is caught,
+  apart from one survivor in the snoop's bank-3 hash
+  (``u_snoop.g_hash[3].u_hash.high_fold[7]`` stuck at 0 in one term). No run
+  snoops a line whose bank-3 index moves under that fault onto a clear bit.
+  A directed snoop to such a line is the planned test.
+- With ``signoff run ... --only mutants --seed 2`` the run with no mutant on
+  fails six runs (every AXI write times out). The cause is in the simulator,
+  not in the block or the bench: in that draw Yosys writes the term
+  ``axi_awvalid & axi_wvalid`` twice, Verilator 5.046's DFG pass merges the two
+  copies into one variable that is set only at time zero, and awready and
+  wready never rise. The same file built with ``-fno-dfg`` passes all twelve
+  runs, and the default draw, whose mutant 91 makes the two terms differ,
+  passes. The RTL passes the bench directly. Gate-level runs may meet the same
+  fault and must be read with this in mind.
+- Some checks are looser than the block: a commit without lines may take seven
+  cycles (the block takes six), several counter windows are wider than the
+  interface gives, the case ``drain_first_line`` accepts the first line from
+  cycle 9 to 14 after the commit (the block gives 13), and random runs accept
+  either answer for a spill whose P2 meets an abort in the snoop's S2 (only the
+  directed case checks the exact answer).
