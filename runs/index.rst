@@ -28,7 +28,7 @@ that figure.
      - -
      - -
      - -
-     - :doc:`synth-1`
+     - synth-1.rst
    * - place-1
      - eb0e700
      - placement
@@ -38,4 +38,14 @@ that figure.
      - 0 (estimate)
      - -
      - 7,378
-     - :doc:`place-1`
+     - place-1.rst
+   * - place-2
+     - 1e9b6f9
+     - placement
+     - +30.1
+     - 0
+     - -1.6 (before the tree)
+     - 0 (estimate)
+     - -
+     - 7,620
+     - place-2.rst

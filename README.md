@@ -8,7 +8,7 @@ commit drain with SEC-DED correction and a one-cycle abort. It is one flat block
 on ASAP7 at 850 MHz, built with OpenROAD-flow-scripts for synthesis and our own
 Tcl stages after it.
 
-<img src="runs/place-1/layout.png" width="220" alt="placed TMOB, run place-1">
+<img src="runs/place-2/layout.png" width="220" alt="placed TMOB, run place-2">
 
 The design is **not signed off**. The flow reaches placement; the clock tree,
 routing, GDS and the full sign-off run are the next work.
@@ -17,21 +17,22 @@ routing, GDS and the full sign-off run are the next work.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +3.2 ps, placed, ideal clocks | place-1 |
+| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +30.1 ps, placed, ideal clocks | place-2 |
 | Hold at SS and FF | >= 0 | not measured before the clock tree | |
-| SLVT share of cells | <= 28% | 4.4% | place-1 |
+| SLVT share of cells | <= 28% | 6.5% | place-2 |
 | Snoop response after acceptance | <= 6 cycles | 5 | bench, `bench_snoop_latency` |
 | Spill acceptance interval | one spill every second cycle | 2 | bench, `bench_spill_interval` |
 | Full 512-line commit drain | <= 530 cycles | 519 | bench, `bench_drain_cycles` |
 | Snoop hit and drain advance on one line | ordered in one cycle | bench check `snoop_drain_order`; protocol model rule 2 | bench, model |
-| Static IR drop per rail | <= 3% | 1.79% VDD, 1.87% VSS (flow estimate, not sign-off) | place-1 |
-| Outline | 1.6:1, long side west, 52% | 162.255 x 259.608 um, 53.2% after placement | place-1 |
+| Static IR drop per rail | <= 3% | 2.47% VDD, 2.86% VSS (flow estimate, not sign-off) | place-2 |
+| Outline | 1.6:1, long side west, 52% | die 163.510 x 261.616 um, 53.1% after placement | place-2 |
 | Size | about 49,000 cells | 50,254 standard cells at first synthesis | synth-1 |
-| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 158.6 ps | place-1 |
+| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 80.5 ps | place-2 |
 | ECO at raised wire capacitance, no banned cell | all targets | not started | |
 
-Figures from place-1 and the bench come from the RTL of commits eb0e700 (place-1,
-`SIG_BITS` 1,024) and 1e9b6f9 (bench, `SIG_BITS` 768); runs/ has each record.
+Placement figures come from run place-2 and the bench figures from sign-off's
+bench check, both on the RTL of commit 1e9b6f9 (`SIG_BITS` 768); runs/ has each
+record.
 
 ## Using it
 
