@@ -132,9 +132,9 @@ covers it. The last two rows were examined and are not faults.
      - Medium
      - SRAM paths are budgeted at 1.4 times typical, with the compare in P2
        and S3. Figures that rest on the SRAM model are marked as estimates.
-     - Run place-1 in runs/, with the placed setup slack of every SRAM read
-       path at the slow corner against the 80 ps margin, and the routed
-       timing after it
+     - Runs place-1 and place-2 in runs/, with the placed setup slack of
+       every SRAM read path at the slow corner against the 80 ps margin
+       (worst 158.6 ps and 80.5 ps), and the routed timing after it
    * - 11
      - Two stacked 128x64 tag macros are 43.2 um high, against a 42 um row.
      - Medium

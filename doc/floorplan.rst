@@ -263,7 +263,9 @@ because pdngen's default via arrays there break the kit's cut spacing.
 The placement stage checks this with OpenROAD's own analysis, with each SRAM
 set to its 6 or 4 mW and the cells at the timer's default activity (149 mW in
 all), fed over the M9 straps. In place-1 the worst drop was 12.5 mV (1.79%) on
-VDD and 13.1 mV (1.87%) on VSS, in the SRAM columns as derived. It is an
+VDD and 13.1 mV (1.87%) on VSS, in the SRAM columns as derived. In place-2,
+at 160 mW with the 768-bit signature, it read 2.47% on VDD and 2.86% on VSS,
+close enough to the 3% limit that the grid must be checked at sign-off. It is an
 estimate, since sign-off measures power on the testbench's workload run and
 feeds the grid as its own configuration says.
 
