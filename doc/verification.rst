@@ -194,10 +194,14 @@ check failed while it ran.
        bit positions of every way, and the drain corrects a flip at every
        tag, data and check bit.
    * - ``seeds``
-     - ``seed_write_p0``, ``seed_write_p1``, ``seed_write_p2``
+     - ``seed_write_p0``, ``seed_write_p1``, ``seed_write_p2``,
+       ``seed_all_terms``
      - A seed write applied while a spill is in P0, P1 or P2, then snoops of
        the line, SEED_PENDING, and a line spilled after the switch (design
-       review 5).
+       review 5). ``seed_all_terms`` runs two seed sets, each the complement
+       of the other, and spills, snoops and aborts 1,000 lines alone under
+       each, so that every term of every bank hash can move a snoop's index
+       onto a clear bit.
    * - ``core_reset``
      - ``reset_phase0``, ``reset_phase1``, ``first_cycle_access``
      - ``rst_n`` asserted and released on an even and on an odd cycle in
@@ -305,11 +309,14 @@ Known weaknesses
 
 These were found by probes of the bench and are not fixed yet.
 
-- Mutant runs: with the default draw every mutant of both groups is caught,
-  apart from one survivor in the snoop's bank-3 hash
-  (``u_snoop.g_hash[3].u_hash.high_fold[7]`` stuck at 0 in one term). No run
-  snoops a line whose bank-3 index moves under that fault onto a clear bit.
-  A directed snoop to such a line is the planned test.
+- Mutant runs: with the default draw one mutant survived, in the snoop's
+  bank-3 hash (``u_snoop.g_hash[3].u_hash.high_fold[7]`` stuck at 0 in one
+  term). A low hash bit moves the bank index only through the scaling carry,
+  in about 0.5% of lines, and the seed must have that term's bit set. The
+  case ``seed_all_terms`` was added for it: on a copy of the RTL with that
+  fault built by hand under build/, it reported four false clears in 2,000
+  lines, and it passes on the RTL. The sign-off mutant run has not been
+  repeated since.
 - With ``signoff run ... --only mutants --seed 2`` the run with no mutant on
   fails six runs (every AXI write times out). The cause is in the simulator,
   not in the block or the bench: in that draw Yosys writes the term

@@ -279,10 +279,55 @@ package tmob_tb_cases_errors_pkg;
                                       spill.accepted, edge_cycle, probe.conflict, status_before[0], status_after[0])));
     endtask
 
+    // Two sets of seeds, each the complement of the other, so that every term of
+    // every bank hash counts in one of them. Each line is spilled alone,
+    // snooped and aborted, so that its four bits are the only ones set: a snoop
+    // hash that lands on another bit then answers clear. Low hash bits move the
+    // index only through the scaling carry, so many lines are needed to reach
+    // each of them.
+    task automatic seed_all_terms(string name, int count);
+      localparam bit [31:0] BASE[4] = '{32'h3C6E_F372, 32'hA54F_F53A, 32'h510E_527F, 32'h9B05_688C};
+      spill_item spill;
+      snoop_item probe;
+      bit [31:0] status;
+      longint taken;
+      int misses;
+      int pending;
+      report.begin_case(name);
+      misses = 0;
+      pending = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        clean_up();
+        for (int b = 0; b < 4; b++)
+          write_register(ADDR_SEED0 + 12'(4 * b), pass == 0 ? BASE[b] : ~BASE[b]);
+        status = 32'h1;
+        for (int i = 0; i < 20 && status[0]; i++)
+          read_register(ADDR_STATUS, status);
+        pending += status[0];
+        for (int i = 0; i < count; i++) begin
+          l2.spill_line(0, line_at((i * 5 + 3) % 128, i + pass * count), spill);
+          ports.wait_cycles(3);
+          snoop.snoop(spill.addr, probe);
+          if (probe.conflict[0] != 1'b1)
+            misses++;
+          l2.abort(0, taken);
+          ports.wait_cycles(3);
+        end
+      end
+      clean_up();
+      for (int b = 0; b < 4; b++)
+        write_register(ADDR_SEED0 + 12'(4 * b), SEED_RESET[b]);
+      wait_quiet();
+      void'(report.end_case(pending == 0 && misses == 0,
+                            $sformatf("SEED_PENDING left set %0d times, %0d of %0d lines answered clear",
+                                      pending, misses, 2 * count)));
+    endtask
+
     task automatic run_seeds();
       seed_write("seed_write_p0", 0);
       seed_write("seed_write_p1", 1);
       seed_write("seed_write_p2", 2);
+      seed_all_terms("seed_all_terms", 1000);
     endtask
 
   endclass
