@@ -21,7 +21,7 @@ that figure.
      - Record
    * - synth-1
      - 7f4528d
-     - synthesis, ``SIG_BITS`` 512 to 1,280
+     - synthesis, ``SIG_BITS`` 512 to 1,536
      - -
      - -
      - -
