@@ -261,6 +261,12 @@ say and the model's own bookkeeping was wrong. Each has a bench case in
 ``tests/cases/model_traces.txt``. In the traces, thread 0 and thread 1 are T0
 and T1, and X and Y are lines in one set.
 
+The models were written at the same time as the first RTL, not before it. The
+first RTL had the fault of the first counterexample below too. It was found in
+a reading of the RTL against the interface and fixed in commit cba5eac, before
+the model's trace reached the specification, and the bench cases
+``spill_with_commit_below`` and ``spill_with_commit_above`` cover it.
+
 Spill in the commit's own cycle dropped (rule)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
