@@ -174,20 +174,20 @@ Results
      - Verdict
    * - ``tmob_messages``
      - 222,382
-     - about 4 s
+     - 8 s
      - No error found
    * - ``tmob_pipeline``
      - 140,706
-     - about 60 s
+     - 75 s
      - No error found
 
-The whole ``model/run.sh`` takes about 80 s on four threads, with generation
-and compilation included. ``model/run.sh --broken`` builds the 32 broken
+The times are from one ``make model`` on four threads of a shared machine, in
+83 s with generation and compilation included, and vary from run to run. ``model/run.sh --broken`` builds the 32 broken
 variants and runs them on one thread each, four at a time, in about four
 minutes. A run prints::
 
-   tmob_messages: PASS, 222382 states, 9 s (log build/model/tmob_messages.log)
-   tmob_pipeline: PASS, 140706 states, 68 s (log build/model/tmob_pipeline.log)
+   tmob_messages: PASS, 222382 states, 8 s (log build/model/tmob_messages.log)
+   tmob_pipeline: PASS, 140706 states, 75 s (log build/model/tmob_pipeline.log)
 
 Decisions
 ---------
