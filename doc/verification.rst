@@ -315,8 +315,8 @@ These were found by probes of the bench and are not fixed yet.
   in about 0.5% of lines, and the seed must have that term's bit set. The
   case ``seed_all_terms`` was added for it: on a copy of the RTL with that
   fault built by hand under build/, it reported four false clears in 2,000
-  lines, and it passes on the RTL. The sign-off mutant run has not been
-  repeated since.
+  lines, and it passes on the RTL. The sign-off mutant run on commit 396e5f4
+  then caught every mutant of both groups, with no survivor.
 - With ``signoff run ... --only mutants --seed 2`` the run with no mutant on
   fails six runs (every AXI write times out). The cause is in the simulator,
   not in the block or the bench: in that draw Yosys writes the term
