@@ -304,6 +304,130 @@ or a reset, an AXI ready high while a response is owed, a flipped read data
 bit, a wrong response code, a payload changed while held back) failed at least
 one run, with the error naming the check.
 
+Own sign-off checks
+-------------------
+
+The signoff command does not flush scan chains, look for unknown outputs
+after reset or count threshold-voltage flavours, so we cover these with three
+short scripts of our own. ``make signoff`` runs them after the command on the
+final build, and each one prints a line per item and a verdict and exits
+non-zero on any miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Target
+     - Script and input
+     - What it checks
+   * - ``scan-sim``
+     - ``scripts/scan_shift.sh`` on ``6_final.v`` and
+       ``reports/scan_chains.txt``
+     - A Verilator model of the netlist is shifted with ``scan_en`` high and
+       one 10 ns clock on both ``clk`` and ``aclk``. Each of the 16 chains
+       takes 0110 and 124 random bits at ``scan_in``, and the pattern must
+       appear at ``scan_out`` after exactly as many shifts as the chain list
+       gives flops. SDFH has only QN, so the pattern comes out inverted when
+       that count is odd.
+   * - ``reset-xcheck``
+     - ``scripts/reset_xcheck.sh`` on the RTL of ``rtl/files.f``
+     - A four-state Icarus run from power-up. Both resets are asserted at
+       time zero and held for their minimum (``rst_n`` for two aclk edges,
+       ``axi_aresetn`` for one), with every other input at 0. For 64 clk
+       cycles after each reset ends, no ready, valid, done, fail, last,
+       poison, thread, overflow or snoop response bit, and no AXI response
+       bit, may be X or Z (24 bits in all).
+   * - ``vt-share``
+     - ``scripts/vt_share.tcl`` on ``6_final.odb``
+     - SLVT cells over all standard cells must not exceed 28%. Taps, fill,
+       decap and the SRAM macros are not counted.
+
+The scan model takes its cells from the kit's slow-corner Liberty through
+Yosys ``read_liberty``. That leaves out the clock gate, so
+``tests/cases/clock_gate_cell.sv`` models ``ICGx1_ASAP7_75t_R`` as a latch
+open while the clock is low. The SRAMs are our models in ``tb/sram``. We build
+without Verilator's DFG pass and with unoptimized C++, which brings the build
+of the 52,000-cell netlist down to under two minutes and also avoids the DFG
+fault described under Known weaknesses. The reset run uses
+``tests/cases/icarus_tb_pkg.sv`` in place of the testbench package, which
+Icarus cannot compile, because the SRAM models need only its three error
+masks.
+
+Each check has a self-test that must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Damaged input and the expected miss
+   * - ``scan-sim-selftest``
+     - The netlist with the SI nets of the 11th and 16th flops of chain 5
+       swapped. Five flops then close on themselves, and only chain 5 may be
+       reported, as five flops short.
+   * - ``reset-xcheck-selftest``
+     - A copy of the RTL without the reset of ``s4_valid_q`` in the snoop
+       pipeline. ``snoop_rsp_valid`` must be reported unknown.
+   * - ``vt-share-selftest``
+     - The final database against a limit of 0%.
+
+What these checks leave out:
+
+- Scan capture and the timing of shift. The model has no delays, and the
+  shift-mode timing is judged by the signoff command. Verilator is
+  two-state, so a floating scan input shows up only as a wrong pattern.
+- Which flops each chain holds and in what order. Only the length and the
+  path from ``scan_in`` to ``scan_out`` are checked.
+- Reset in mid-traffic, each reset alone, and the first access after it.
+  The testbench's ``core_reset`` and ``axi_reset`` runs cover these. The
+  reset check also reads only the RTL, not the netlist, and leaves out the
+  data and address buses, which may stay unknown until a transfer.
+- A reset shorter than its minimum. With ``rst_n`` sampled low by one aclk
+  edge the check still passes, because the block clears its state at the end
+  of the first reset cycle. With no core reset at all it reports 14 of the 15
+  core-reset bits unknown.
+- Area or leakage by flavour. The SLVT limit is a share of cells.
+
+The final netlist has not been built yet. The scan and SLVT checks were run
+on a netlist written from a development database after scan stitching, from
+an earlier netlist than place-2 (51,109 standard cells and 8,493 scan flops,
+no clock tree), and again on that database after the clock tree (59,095
+cells, with clock and hold buffers on the scan paths). The reset check ran on
+the RTL of commit c369b52. Cycles count the first clk edge as 0, and times
+are on three cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Result
+     - Time
+   * - ``scan-sim``, stitched
+     - 16 of 16 chains pass, 8,493 flops (15 chains of 559 or 560 on clk,
+       one of 102 on aclk)
+     - 114 s to build, under 1 s to run
+   * - ``scan-sim``, after the tree
+     - 16 of 16 chains pass
+     - 106 s to build, under 1 s to run
+   * - ``scan-sim-selftest``
+     - ``MISS chain 5 (clk, 559 flops): pattern out after 554 shifts``
+     - 104 s
+   * - ``reset-xcheck``
+     - Pass. All 24 bits are unknown before the first clock edge and known
+       from cycle 4 (core) and cycle 2 (AXI) on
+     - 99 s to compile, under 1 s to run
+   * - ``reset-xcheck-selftest``
+     - ``MISS snoop_rsp_valid is x in cycle 5, 1 after the core reset ended``
+     - 107 s
+   * - ``vt-share``
+     - Pass, SLVT 4.8% of 51,109 standard cells (4.9% of 59,095 after the
+       tree)
+     - 3 s
+   * - ``vt-share-selftest``
+     - ``vt_share: FAIL, SLVT is 4.8% of 51109 standard cells, above 0.0%``
+     - 2 s
+
 Known weaknesses
 ----------------
 
