@@ -49,3 +49,13 @@ that figure.
      - -
      - 7,620
      - place-2.rst
+   * - cts-1
+     - eb0e700
+     - global route (on place-1)
+     - -1.3
+     - -1.3
+     - +9.4
+     - 0
+     - -
+     - 8,079
+     - cts-1.rst
