@@ -5,6 +5,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tmob.toml
 
 include flow/flow.mk
+include flow/post.mk
+include flow/signoff.mk
 
 .PHONY: test function early model signoff
 
