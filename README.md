@@ -10,15 +10,17 @@ Tcl stages after it.
 
 <img src="runs/place-2/layout.png" width="220" alt="placed TMOB, run place-2">
 
-The design is **not signed off**. The flow reaches placement; the clock tree,
-routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The flow is complete through placement. The
+clock trees and global routing have run once, on an earlier netlist (run cts-1).
+Detailed routing, GDS, the hand-off views and the full sign-off run are the
+next work, so `make signoff` does not run to its end yet.
 
 ## Targets
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +30.1 ps, placed, ideal clocks | place-2 |
-| Hold at SS and FF | >= 0 | not measured before the clock tree | |
+| Hold at SS and FF | >= 0 | +9.4 ps at FF after global route, on the 1,024-bit netlist | cts-1 |
 | SLVT share of cells | <= 28% | 6.5% | place-2 |
 | Snoop response after acceptance | <= 6 cycles | 5 | bench, `bench_snoop_latency` |
 | Spill acceptance interval | one spill every second cycle | 2 | bench, `bench_spill_interval` |
@@ -41,6 +43,8 @@ record.
 | `make test` | the landing test: sign-off's lock, design, bench and mutants checks, the flow through placement, the early sign-off on the placed database, and the floorplan check with its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make stitch`, `make cts` | scan chains, then clock trees with timing and hold repair |
+| `make scan-sim`, `make reset-xcheck`, `make vt-share` | the project's own sign-off scripts: scan shift through every chain, four-state reset check, SLVT share |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make function` | the sign-off function checks on the RTL alone |
 
