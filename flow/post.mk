@@ -2,8 +2,10 @@
 
 export TMOB_CLOCK_REPORT := $(FLOW_ROOT)/scripts/clock_report.tcl
 TIMING_SUMMARY := $(FLOW_SCRIPTS)/timing_summary.tcl
+REPORTS := $(TMOB_BUILD)/reports
+VIEWS := $(TMOB_BUILD)/views
 
-.PHONY: stitch cts
+.PHONY: stitch cts grt route final views clock-report-selftest
 
 # Scan chains and port buffers
 $(eval $(call openroad_stage,3_1_stitch,scan_stitch.tcl,$(TMOB_BUILD)/3_place.odb $(TMOB_FUNC_SDC),))
@@ -17,3 +19,77 @@ $(eval $(call openroad_stage,4_cts,cts.tcl,$(TMOB_BUILD)/3_1_stitch.odb $(TMOB_F
   $(TMOB_CLOCK_REPORT),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN)))
 
 cts: $(TMOB_BUILD)/4_cts.odb
+
+# Global route, judged before the detailed route starts
+export GRT_SETUP_MARGIN ?= 0
+export GRT_HOLD_MARGIN ?= 10
+$(eval $(call openroad_stage,5_1_grt,global_route.tcl,$(TMOB_BUILD)/4_cts.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY),\
+  $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN)))
+
+grt: $(TMOB_BUILD)/5_1_grt.odb
+
+# Fill and detailed route
+# The router's result depends on its thread count, so the count is pinned apart from NUM_CORES.
+export ROUTE_THREADS ?= 6
+$(eval $(call openroad_stage,5_route,route.tcl,$(TMOB_BUILD)/5_1_grt.odb,$(ROUTE_THREADS)))
+
+route: $(TMOB_BUILD)/5_route.odb
+
+# Final database, parasitics and reports
+$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/5_route.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY) \
+  $(TMOB_CLOCK_REPORT),))
+
+$(TMOB_BUILD)/6_final.v $(TMOB_BUILD)/6_final.def $(TMOB_BUILD)/6_final.sdc $(TMOB_BUILD)/6_final.spef \
+  $(TMOB_BUILD)/6_final.lef: $(TMOB_BUILD)/6_final.odb ;
+
+# GDS
+# KLayout reads the DEF with the platform's layer map and technology file, whose LEF paths
+# count from the DEF's folder, and takes the cells from the kit's GDS as instances. The
+# SRAMs have no layout and stay empty cells.
+KIT_CELL_LEFS = $(foreach vt,$(KIT_VT),$(subst TAG,$(subst VT,,$(vt)),$(KIT_CELL_LEF)))
+KIT_CELL_GDS = $(foreach vt,$(KIT_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(TMOB_BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(FLOW_ROOT)/flow/kit.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --reference-dir $(TMOB_BUILD)
+
+$(TMOB_BUILD)/6_final.gds: $(TMOB_BUILD)/6_final.def $(TMOB_BUILD)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tmob -rd in_def=$< \
+	  -rd in_files="$(KIT_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(TMOB_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TMOB_BUILD)/logs/6_gds.log
+
+# Layout picture
+$(REPORTS)/6_final.png: $(TMOB_BUILD)/6_final.odb $(FLOW_SCRIPTS)/image.tcl
+	IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/image.tcl
+
+final: $(TMOB_BUILD)/6_final.odb $(TMOB_BUILD)/6_final.gds $(REPORTS)/6_final.png
+
+# Hand-off views
+# Each Liberty view is written in a session with only its own corner loaded, because with
+# both loaded the fast view takes the slow clock-to-output times.
+VIEW_CORNERS = slow fast
+
+$(VIEWS)/tmob_%.lib: $(TMOB_BUILD)/6_final.odb $(TMOB_BUILD)/6_final.spef $(FLOW_SCRIPTS)/views.tcl $(TMOB_FUNC_SDC)
+	@mkdir -p $(@D)
+	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/views.tcl 2>&1 | tee $(TMOB_BUILD)/logs/views_$*.log
+
+$(VIEWS)/tmob.%: $(TMOB_BUILD)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tmob_$(corner).lib) \
+  $(foreach kind,gds lef v spef sdc,$(VIEWS)/tmob.$(kind))
+
+# Clock report check
+# The report must fail on a copy of the tree database in which one port register is
+# clocked four buffers late.
+CLOCK_SELFTEST := $(TMOB_BUILD)/clock_selftest
+clock-report-selftest: $(TMOB_BUILD)/4_cts.odb
+	@mkdir -p $(CLOCK_SELFTEST)
+	DAMAGE_FROM=$< DAMAGE_TO=$(CLOCK_SELFTEST)/4_cts_damaged.odb \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/tests/cases/skew_port_register.tcl
+	if CLOCK_DATABASE=$(CLOCK_SELFTEST)/4_cts_damaged.odb $(OPENROAD) -no_init -exit $(TMOB_CLOCK_REPORT) \
+	  > $(CLOCK_SELFTEST)/report.log 2>&1; then \
+	  cat $(CLOCK_SELFTEST)/report.log; echo "clock-report-selftest: FAIL, the damaged database passed"; exit 1; fi
+	grep "^MISS clk" $(CLOCK_SELFTEST)/report.log
+	@echo "clock-report-selftest: PASS, the late port register was found"

@@ -1,0 +1,61 @@
+# Fill, detailed route, antenna check and supply connections
+
+set database $::env(TMOB_BUILD)/5_1_grt.odb
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+set block [ord::get_db_block]
+set reports $::env(TMOB_BUILD)/reports
+set_thread_count $::env(ROUTE_THREADS)
+
+# Fill
+# Every gap in every row gets a filler so that each n-well run reaches a tap. Fillers go in
+# before the router, which then sees their rails as it routes. Each gap takes the flavour
+# of its neighbours, so fillers of every flavour are offered. Decap cells are left out,
+# since their metal can crowd the pin access of the cells beside them.
+set fillers {}
+foreach vt $::env(KIT_VT) {
+  set flavour [string map {VT ""} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+
+# Detailed route
+# Signals stay below the M8 and M9 supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(TMOB_BUILD)/logs/5_route_maze.log \
+  -verbose 1
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this must stay empty. A violation stops
+# the stage, since the kit has no diode cell to repair it with.
+set antenna_nets [check_antennas -report_file $reports/5_route_antennas.rpt]
+if {$antenna_nets} {
+  error "route: $antenna_nets nets break the antenna rules"
+}
+
+# Supply connections
+# Cells added since the power grid (repair and tree buffers, fillers) get their VDD and VSS
+# pins joined here, and any pin still without a supply net stops the stage.
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "route: $floating supply pins are on no net"
+}
+
+write_db $::env(TMOB_BUILD)/5_route.odb
+
+set drc_count [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/5_route_drc.rpt]]]
+set summary [open $reports/5_route_summary.rpt w]
+puts $summary "router violations $drc_count"
+puts $summary "antenna nets $antenna_nets"
+close $summary
+report_design_area
+puts "route: $drc_count router violations, $antenna_nets antenna nets"
