@@ -184,13 +184,21 @@ L2 spill, drain and transaction control (west)
      - 1
      - clk
      - out 530
-     - A word or the tag of the line was uncorrectable.
+     - A data word of the line was uncorrectable.
+   * - ``l2_drain_addr_error``
+     - out
+     - 1
+     - clk
+     - out 530
+     - The line's tag was uncorrectable, so ``l2_drain_addr`` is not known to
+       be the line's address. The L2 must not write the line and reports a
+       fatal error.
    * - ``l2_commit_valid``
      - in
      - 1
      - clk
      - in 470
-     - Commit request.
+     - Commit request. Once raised, it holds with its thread until taken.
    * - ``l2_commit_ready``
      - out
      - 1
@@ -434,8 +442,9 @@ of bits in which S and L differ.
      - No match.
 
 The drain decodes the stored tag alone, with the same syndrome rules as the
-line code and 7 check bits. A single error is corrected. A double error poisons
-the line, and the address is sent as stored. For example, LA 0x123_4567_89AB
+line code and 7 check bits. A single error is corrected. Any other nonzero
+syndrome sets ``l2_drain_addr_error`` for the line, and the address is sent as
+stored. For example, LA 0x123_4567_89AB
 has tcheck 0x56 and is stored as 0x0001_5923_4567_89AB.
 
 Set fold and entry
@@ -501,7 +510,7 @@ Addresses are byte addresses of 32-bit registers.
    * - 0x008
      - PARAMS
      - RO
-     - 0x0200_0400
+     - 0x0200_0300
      - [15:0] ``SIG_BITS`` (768 as built). [31:16] entries, 512.
    * - 0x010 to 0x01C
      - SEED0 to SEED3
@@ -530,8 +539,8 @@ Addresses are byte addresses of 32-bit registers.
      - TAG_UNCORRECTABLE
      - RW0
      - 0
-     - Spills dropped for an ambiguous tag (*d* = 2), and double tag errors
-       found by the drain.
+     - Spills dropped for an ambiguous tag (*d* = 2), and drained lines sent
+       with ``l2_drain_addr_error``.
    * - 0x030
      - OVERFLOW_DROPS
      - RW0
@@ -542,7 +551,7 @@ Addresses are byte addresses of 32-bit registers.
      - RW0
      - 0
      - Spills of a thread during its own commit, and aborts of a thread
-       during its own commit.
+       during its own commit after the handshake cycle.
 
 Access rules:
 
@@ -638,9 +647,9 @@ cycle. For each thread *t*, with ``sig_hit[t]`` the signature result (forced to
    * - Case
      - ``snoop_rsp_conflict[t]``
    * - ``sig_hit[t]`` = 0
-     - The in-flight result (below).
+     - The in-flight result OR the drained result (below).
    * - ``sig_hit[t]`` = 1 and the tags were free in S2
-     - The exact result OR the in-flight result.
+     - The exact result OR the in-flight result OR the drained result.
    * - ``sig_hit[t]`` = 1 and the tags were taken in S2
      - 1, without an exact check.
 
@@ -653,6 +662,12 @@ cycle. For each thread *t*, with ``sig_hit[t]`` the signature result (forced to
   signature bits were not yet set when S2 read them. A spill that P2 later
   drops for overflow or as a protocol error still counts. A spill taken in
   *c* whose P2 meets an abort in *c* + 2 does not (see Abort).
+- The drained result is 1 when the L2 took a line of *t* with the same LA on
+  the drain port in cycle *c*, *c* + 1 or *c* + 2. Such a line was present
+  when the snoop was taken, but its valid bit, and after the commit's last line
+  its thread's signature, clear before S3 reads them. The L2 may look the snoop
+  up in its own tags at any time from *c* on, so the block answers for every
+  line it held in *c*.
 - The tags are taken in S2 when a spill is in P1 or P2 in that cycle (taken in
   *c* or *c* + 1), or when the drain reads a tag in that cycle. The drain reads
   one tag in D1 of each line it sends. A testbench that does not model the
@@ -663,15 +678,16 @@ From this rule follow the guarantees that verification checks:
 
 - No false clear. A line that a spill of thread *t* writes (rule 2 or 4) is
   present for every snoop taken from the cycle its spill was taken until the
-  cycle in which the L2 takes it on the drain port (a snoop whose S3 falls in
-  that cycle still answers conflict), or until an abort or a failed commit of
+  cycle in which the L2 takes it on the drain port (a snoop taken in that
+  cycle still answers conflict), or until an abort or a failed commit of
   *t* removes it (see Abort and Commit and drain). Such a snoop answers
   ``snoop_rsp_conflict[t]`` = 1. A spill that is dropped, or whose P2 falls in
   the cycle of its thread's abort, is present only until its P2.
 - No conflict without cause. ``snoop_rsp_conflict[t]`` = 1 only with a
-  signature hit of *t* as of S2, or with an in-flight spill as above.
-- With no spill taken in *c* or *c* + 1 and no commit active in *c* + 2, the
-  answer is exact, so a line that is not present answers 0 unless a way of *t*
+  signature hit of *t* as of S2, with an in-flight spill, or with a line of
+  *t* drained from *c* to *c* + 2, as above.
+- With no spill taken in *c* or *c* + 1 and no commit active from *c* to
+  *c* + 2, the answer is exact, so a line that is not present answers 0 unless a way of *t*
   in its set lies at distance 2.
 
 The signature has no false negatives, because its bits are set by every written
@@ -701,7 +717,8 @@ and is drained if it was written. The commit then ends in one of three ways:
 
    * - State at *s*
      - Outcome
-   * - ``l2_overflow[T]`` = 1
+   * - ``l2_overflow[T]`` = 1, or an abort marked the commit failed (see
+       Abort)
      - The commit fails. T's valid bits, its signature and ``l2_overflow[T]``
        clear at the end of *s*, so snoops whose S3 falls in *s* + 1 or later
        no longer see T's lines. In *d* = *s* + 1, ``l2_commit_done``,
@@ -713,9 +730,18 @@ and is drained if it was written. The commit then ends in one of three ways:
      - The drain sends every valid line of T once, in increasing entry order,
        and the commit ends with the done pulse described below.
 
+The outcome is settled in *s*, before any line is offered. The first
+``l2_drain_valid`` of a commit, or the done pulse of a commit with no line, is
+its commit point. From it on the commit cannot fail, and the L2 must then make
+its own lines of T non-speculative, so that it can write them back or evict them
+while the drain runs. The L2 must not hold ``l2_drain_ready`` low until the done
+pulse, because the drain may need room in a set that T's own lines fill. A
+failed commit offers no line, so ``l2_commit_fail`` never follows an
+``l2_drain_valid`` of the same commit.
+
 Each drained line is offered with ``l2_drain_thread`` = T, the corrected
-address, data and check bits, and ``l2_drain_poison`` set when a word or the
-tag was uncorrectable. ``l2_drain_last`` is 1 on the final line only. Once
+address, data and check bits, ``l2_drain_poison`` set when a data word was
+uncorrectable, and ``l2_drain_addr_error`` set when the tag was uncorrectable. ``l2_drain_last`` is 1 on the final line only. Once
 ``l2_drain_valid`` is high, it and the payload hold until the L2 takes the
 line, for as many cycles as ``l2_drain_ready`` stays low. The valid bit of a
 line clears at the end of the cycle in which the L2 takes it. When the L2 takes
@@ -747,11 +773,20 @@ Abort
 
 An abort of thread T is sampled in cycle *a* and is always taken.
 
-- If T's commit is active in *a*, from its handshake cycle to the cycle before
-  its done pulse, the abort is ignored and counted in PROTOCOL_ERRORS.
+- If T's commit is active in *a* after its handshake cycle, from *c* + 1 to
+  the cycle before its done pulse, the abort is ignored and counted in
+  PROTOCOL_ERRORS.
 - Otherwise T's valid bits, its signature and ``l2_overflow[T]`` clear at the
   end of *a* + 1, and ``l2_overflow[T]`` is low at the port from *a* + 2.
   Snoops taken in *a* − 1 or later no longer see T's lines as present.
+- If the abort is not ignored and ``l2_commit_valid`` is high in *a* with
+  ``l2_commit_thread`` = T, that commit is marked failed. This covers a commit that waits with
+  ``l2_commit_ready`` low and one taken in *a* itself. The commit is taken as
+  usual and ends as a failed commit at its start *s*: it sends no line, T's
+  valid bits, signature and ``l2_overflow[T]`` clear at the end of *s*, and
+  ``l2_commit_done`` pulses with ``l2_commit_fail`` in *s* + 1. An aborted
+  transaction therefore never reports success, and the L2 never receives lines
+  of a transaction that it has aborted.
 - Every spill of T taken in *a* or earlier whose P2 falls in *a* + 1 or
   *a* + 2 (a spill in P0 or P1 in cycle *a*) is dropped. It is not written and
   counts no spill outcome, though a protocol error judged at its acceptance is
@@ -1016,13 +1051,20 @@ the snoop answers 2'b00 in cycle 5.
 Snoop against drain on one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The L2 takes line L of thread T on the drain port in cycle *h*. A snoop of L
-whose S3 falls in *h* or earlier (taken in *h* − 3 or earlier) answers
-conflict[T] = 1, and the valid bit clears at the end of *h*. A snoop whose S3
-falls in *h* + 1 or later sees the line as gone. It still answers 1 while T's
-signature hits and the tags are taken, and the exact result (0 for L) when they
-are free. After the last line of the commit, snoops taken in *h* − 1 or later
-find T's signature empty.
+The L2 takes line L of thread T on the drain port in cycle *h*, and the valid
+bit clears at the end of *h*. A snoop of L taken in *h* or earlier answers
+conflict[T] = 1. Up to *h* − 3 its S3 still finds the valid bit, and from
+*h* − 2 to *h* the drained result gives the answer, even where T's signature
+has cleared after the last line. A snoop taken in *h* + 1 or later sees the
+line as gone. It still answers 1 while T's signature hits and the tags are
+taken, and the exact result (0 for L) when they are free. After the last line
+of the commit, snoops taken in *h* − 1 or later find T's signature empty.
+
+For example, a line X of T waits on the drain port with ``l2_drain_ready``
+low. A snoop of X is taken in cycle 10, the L2 takes X in cycle 11, and X's
+valid bit is low from cycle 12. The snoop's S3 in cycle 13 finds no valid way
+but matches the line drained in cycle 11, so it answers conflict[T] = 1 in
+cycle 15. The L2 may have missed X in its own lookup in cycle 10.
 
 Commit or abort against a spill in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1045,14 +1087,19 @@ Abort against a commit of the same thread
 
    * - Abort of T sampled in cycle *a*
      - Outcome
-   * - *a* from *c* to *d* − 1, the handshake cycle included
+   * - *a* from *c* + 1 to *d* − 1
      - Ignored and counted in PROTOCOL_ERRORS. The commit completes.
-   * - *a* = *c* − 1
+   * - *a* ≤ *c* with ``l2_commit_valid`` high for T in *a* (the commit
+       waits, or is taken in *a*)
+     - The abort clears T at the end of *a* + 1, and the commit fails. It
+       sends no line and ends with ``l2_commit_done`` and ``l2_commit_fail``
+       in *s* + 1.
+   * - *a* = *c* − 1 with ``l2_commit_valid`` low in *a*
      - The abort clears T at the end of *c*, and the commit starts in
        *c* + 2 at the earliest. The commit sends only a spill of T taken in
        *c*, if there is one, and otherwise ends with a done pulse without
        fail.
-   * - *a* ≤ *c* − 2 or *a* ≥ *d*
+   * - Any other *a* ≤ *c* − 2, or *a* ≥ *d*
      - Independent. The abort clears whatever T holds at that time.
 
 An abort of the other thread during a commit takes effect as usual.

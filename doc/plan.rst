@@ -167,9 +167,14 @@ Commit drain and abort
 
 A commit streams the committing thread's lines to the L2 at one line a cycle,
 in entry order, each corrected by eight SEC-DED correctors and a tag
-corrector. An uncorrectable word or tag is sent as read with a poison flag. A
-thread whose overflow flag is set cannot commit. Its commit ends at once with a
-fail pulse and its lines are discarded as on abort (design review finding 3).
+corrector. An uncorrectable word is sent as read with a poison flag. An
+uncorrectable tag is sent with an address error flag instead, because the
+address is then unknown and the L2 must not write the line. A thread whose
+overflow flag is set cannot commit. Its commit ends at once with a fail pulse
+and its lines are discarded as on abort (design review finding 3). The outcome
+is settled before the first line is offered, so that line, or the done pulse of
+an empty commit, is the commit point at which the L2 makes its own lines of the
+thread non-speculative.
 An abort discards a thread's lines in one cycle by clearing its valid bits and
 signature.
 
@@ -525,16 +530,22 @@ the cycle-level outcome of each in its section "Where requests meet".
 2. The S3 decision reads the valid flops directly. A drain handshake and an S3
    decision on the same line in one cycle answer conflict, and the valid bit
    clears at the end of that cycle. This is the specification's one-cycle
-   ordering of a snoop hit against the drain.
+   ordering of a snoop hit against the drain. A line that the L2 takes between
+   a snoop's acceptance and its S3 is still answered as conflict: S3 compares
+   the snoop's address with the lines taken on the drain port in the snoop's
+   S0, S1 and S2 cycles, because the L2 may have looked the snoop up before the
+   line arrived.
 3. A thread's signature is cleared only when its last line is taken, or when
    it aborts or fails a commit, and never at commit start.
 4. The tag SRAMs serve a spill's P1 and P2 first, then the drain, then snoops.
    The data SRAMs serve a spill's P3 before the drain.
 5. An abort drops the thread's spills in P0 and P1, including one taken in the
    abort's own cycle. A spill whose P2 falls in the abort cycle is written and
-   cleared with the rest of the thread a cycle later. An abort of a thread that
-   is committing is ignored and counted. ``l2_overflow`` clears only on abort
-   or a failed commit.
+   cleared with the rest of the thread a cycle later. An abort of a thread whose
+   commit was taken in an earlier cycle is ignored and counted. An abort of a
+   thread whose commit request is waiting, or is taken in the abort's cycle,
+   takes effect and makes that commit fail, so an aborted transaction never
+   reports success. ``l2_overflow`` clears only on abort or a failed commit.
 6. The commit waits for the spills in flight. While the drain runs, the spill
    port opens only in a cycle after the L2 has held the drain back, because the
    L2 may need to spill a line of the other thread to make room for a drained

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/model
-threads=4
+threads=${MODEL_THREADS:-4}
 mkdir -p "$out"
 
 # Generate and compile one verifier
@@ -120,6 +120,16 @@ broken messages_drain_before_spill tmob_messages 'commit done without a spilled 
 broken messages_spill_closed_in_drain tmob_messages 'liveness property "commit ends"' \
     '  return !spill.valid & (phase = IDLE | drain.valid);' \
     '  return !spill.valid & phase = IDLE;'
+broken messages_waiting_abort_unmarked tmob_messages 'aborted transaction reported success' \
+    $'      request.marked := true;\n      aborted[t] := true;' \
+    '      aborted[t] := true;'
+broken messages_fail_at_end tmob_messages 'fail after a drain valid of the same commit' \
+    '  if overflow[commit_thread] | commit_marked then' \
+    '  if overflow[commit_thread] then' \
+    $'    done.thread := commit_thread;\n    done.fail := false;' \
+    $'    done.thread := commit_thread;\n    done.fail := commit_marked;' \
+    $'    done.thread := t;\n    done.fail := false;' \
+    $'    done.thread := t;\n    done.fail := commit_marked;'
 
 # pipeline model
 broken pipeline_rule1_ignored tmob_pipeline 'invariant "one owner per line"' \
@@ -156,13 +166,13 @@ broken pipeline_drain_any_owner tmob_pipeline 'drain read of an entry not held' 
     '      if !found & w >= st.pointer & c.entry[w].valid & c.entry[w].owner = drain_thread then' \
     '      if !found & w >= st.pointer & c.entry[w].valid then'
 broken pipeline_abort_after_d0 tmob_pipeline 'drained entry not held' \
-    '    abort_taken := !(c.active & c.commit_thread = abort_thread) &' \
-    '    abort_taken := !(c.active & c.commit_thread = abort_thread & !c.started) &'
+    '    abort_taken := !(c.active & c.commit_thread = abort_thread);' \
+    '    abort_taken := !(c.active & c.commit_thread = abort_thread & !c.started);'
 broken pipeline_abort_after_d0_rule tmob_pipeline 'drained a line the L2 never spilled' \
-    '    abort_taken := !(c.active & c.commit_thread = abort_thread) &' \
-    '    abort_taken := !(c.active & c.commit_thread = abort_thread & !c.started) &' \
-    '    l2_abort := running(c, abort_thread) & !(commit' \
-    '    l2_abort := !(c.active & c.commit_thread = abort_thread & !c.started) & !(commit'
+    '    abort_taken := !(c.active & c.commit_thread = abort_thread);' \
+    '    abort_taken := !(c.active & c.commit_thread = abort_thread & !c.started);' \
+    '    l2_abort := running(c, abort_thread);' \
+    '    l2_abort := !(c.active & c.commit_thread = abort_thread & !c.started);'
 broken pipeline_last_always tmob_pipeline 'last flag wrong' \
     '        st.d1.last := false;' \
     '        st.d1.last := true;'
@@ -182,6 +192,24 @@ broken pipeline_respill_in_drain tmob_pipeline 'drained data is not the last spi
 broken pipeline_spill_closed_in_drain tmob_pipeline 'liveness property "commit ends"' \
     '  return !s.p1.valid & !seed_switch(s) & (!s.active | s.held);' \
     '  return !s.p1.valid & !seed_switch(s) & !s.active;'
+broken pipeline_no_drained_result tmob_pipeline 'false clear' \
+    'c.snoop.spill[t] | c.snoop.drained[t] |' \
+    'c.snoop.spill[t] |'
+broken pipeline_handshake_abort_ignored tmob_pipeline 'aborted transaction reported success' \
+    $'    abort_taken := !(c.active & c.commit_thread = abort_thread);\n    abort_marks := commit_valid & commit_thread = abort_thread;' \
+    $'    abort_taken := !(c.active & c.commit_thread = abort_thread) & !(commit_taken & commit_thread = abort_thread);\n    abort_marks := c.request.valid & !commit_taken & commit_thread = abort_thread;'
+broken pipeline_waiting_abort_unmarked tmob_pipeline 'aborted transaction reported success' \
+    '    abort_marks := commit_valid & commit_thread = abort_thread;' \
+    '    abort_marks := commit_taken & commit_thread = abort_thread;'
+broken pipeline_fail_at_end tmob_pipeline 'fail after a drain valid of the same commit' \
+    '    if !spill_of_thread then' \
+    '    if !spill_of_thread & !c.abort_clear[drain_thread] then' \
+    '      if c.overflow[drain_thread] | c.commit_marked then' \
+    '      if c.overflow[drain_thread] then' \
+    $'        st.done.thread := drain_thread;\n        st.done.fail := false;' \
+    $'        st.done.thread := drain_thread;\n        st.done.fail := c.commit_marked;' \
+    $'      st.done.thread := t;\n      st.done.fail := false;' \
+    $'      st.done.thread := t;\n      st.done.fail := c.commit_marked;'
 
 # model/run.sh --broken NAME... checks only the variants named
 shift

@@ -37,6 +37,12 @@ type
     fail: boolean;
   end;
 
+  request_t: record
+    valid: boolean;
+    thread: thread_t;
+    marked: boolean;
+  end;
+
   txn_t: enum { RUNNING, COMMITTING };
 
   line_flags_t: array [thread_t] of array [line_t] of boolean;
@@ -49,13 +55,17 @@ var
   signature: line_flags_t;
   seed_pending: boolean;
   spill: spill_t;
+  request: request_t;
   phase: phase_t;
   commit_thread: thread_t;
+  commit_marked: boolean;
   drain: drain_t;
+  offered: boolean;
   done: done_t;
 
   -- L2 and its one way in the colliding set
   txn: array [thread_t] of txn_t;
+  aborted: array [thread_t] of boolean;
   slot: spill_t;
 
   -- what the L2 has handed over, and what snoops must see
@@ -150,6 +160,7 @@ begin
   for t: thread_t do
     overflow[t] := false;
     txn[t] := RUNNING;
+    aborted[t] := false;
     for l: line_t do
       signature[t][l] := false;
     end;
@@ -157,9 +168,13 @@ begin
   end;
   seed_pending := false;
   spill.valid := false;
+  undefine request;
+  request.valid := false;
   phase := IDLE;
   undefine commit_thread;
+  commit_marked := false;
   drain.valid := false;
+  offered := false;
   done.valid := false;
   clear_slot();
 end;
@@ -248,15 +263,15 @@ begin
   undefine spill.illegal;
 end;
 
--- commit and abort
+-- commit request, held until taken, and abort
 ruleset t: thread_t do
   rule "l2 commit"
-    txn[t] = RUNNING & phase = IDLE
+    txn[t] = RUNNING & !request.valid
   ==>
   begin
-    txn[t] := COMMITTING;
-    phase := WAITING;
-    commit_thread := t;
+    request.valid := true;
+    request.thread := t;
+    request.marked := false;
   end;
 
   -- The L2 refills its way after an abort, so that an abort of the other
@@ -267,6 +282,10 @@ ruleset t: thread_t do
   begin
     abort_thread(t);
     forget_txn(t);
+    if request.valid & request.thread = t then
+      request.marked := true;
+      aborted[t] := true;
+    end;
   end;
 
   rule "l2 abort of the committing thread"
@@ -277,11 +296,23 @@ ruleset t: thread_t do
   end;
 end;
 
+rule "commit taken"
+  request.valid & phase = IDLE
+==>
+begin
+  txn[request.thread] := COMMITTING;
+  phase := WAITING;
+  commit_thread := request.thread;
+  commit_marked := request.marked;
+  undefine request;
+  request.valid := false;
+end;
+
 rule "drain start"
   phase = WAITING & !done.valid & !(spill.valid & spill.thread = commit_thread)
 ==>
 begin
-  if overflow[commit_thread] then
+  if overflow[commit_thread] | commit_marked then
     clear_thread(commit_thread);
     for l: line_t do
       present[commit_thread][l] := false;
@@ -291,6 +322,7 @@ begin
     done.fail := true;
     phase := IDLE;
     undefine commit_thread;
+    commit_marked := false;
   elsif !has_lines(commit_thread) then
     for l: line_t do
       signature[commit_thread][l] := false;
@@ -300,6 +332,7 @@ begin
     done.fail := false;
     phase := IDLE;
     undefine commit_thread;
+    commit_marked := false;
   else
     phase := DRAINING;
   end;
@@ -321,6 +354,7 @@ begin
       drain.line := entry[w].line;
       drain.data := entry[w].data;
       drain.last := true;
+      offered := true;
     elsif found & entry[w].valid & entry[w].owner = commit_thread then
       drain.last := false;
     end;
@@ -358,6 +392,7 @@ begin
     done.fail := false;
     phase := IDLE;
     undefine commit_thread;
+    commit_marked := false;
   end;
   drain.valid := false;
   undefine drain.way;
@@ -381,6 +416,10 @@ begin
       assert !handed[t][l] "commit done without a spilled line";
     end;
   end;
+  assert !aborted[t] | done.fail "aborted transaction reported success";
+  assert !offered | !done.fail "fail after a drain valid of the same commit";
+  aborted[t] := false;
+  offered := false;
   if slot.valid & slot.thread = t then
     clear_slot();
   end;

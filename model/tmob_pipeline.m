@@ -31,8 +31,9 @@ type
     illegal: boolean;
   end;
 
-  -- need: a line of the thread is present for this snoop
+  -- need: a line of the thread was present when the snoop was taken
   -- busy: the tags were taken in S2
+  -- drained: the L2 took the thread's line on the drain port from S0 to S2
   snoop_t: record
     valid: boolean;
     stage: stage_t;
@@ -42,6 +43,12 @@ type
     hit: thread_flags_t;
     busy: boolean;
     spill: thread_flags_t;
+    drained: thread_flags_t;
+  end;
+
+  request_t: record
+    valid: boolean;
+    thread: thread_t;
   end;
 
   find_t: record
@@ -79,9 +86,14 @@ type
     p2: spill_t;
     snoop: snoop_t;
 
+    -- commit request held until taken, and an abort's mark on it
+    request: request_t;
+    request_marked: boolean;
+
     -- commit, drain D1 to D3 and the skid buffer that drives D4
     active: boolean;
     commit_thread: thread_t;
+    commit_marked: boolean;
     started: boolean;
     pointer: pointer_t;
     d1: find_t;
@@ -95,6 +107,11 @@ type
     txn: array [thread_t] of txn_t;
     full: boolean;
     handed: line_flags_t;
+
+    -- the L2 aborted a thread whose commit request was up, and has seen a
+    -- line of the active commit offered
+    aborted: thread_flags_t;
+    offered: boolean;
 
     -- lines snoops must see, and the drain rate while nothing holds it
     present: line_flags_t;
@@ -194,6 +211,7 @@ begin
     st.overflow[t] := false;
     st.abort_clear[t] := false;
     st.txn[t] := RUNNING;
+    st.aborted[t] := false;
     for l: line_t do
       st.signature[t][l] := false;
       st.present[t][l] := false;
@@ -204,7 +222,10 @@ begin
   clear_spill(st.p1);
   clear_spill(st.p2);
   st.snoop.valid := false;
+  st.request.valid := false;
+  st.request_marked := false;
   st.active := false;
+  st.commit_marked := false;
   st.started := false;
   st.d1.valid := false;
   clear_line(st.d2);
@@ -215,14 +236,16 @@ begin
   st.held := false;
   st.done.valid := false;
   st.full := false;
+  st.offered := false;
 end;
 
 -- One clock cycle. The inputs are what the L2, the snooper and the AXI
 -- master drive in this cycle: spill is 0 for none or 1 + 2 * thread + line,
 -- commit and abort are 0 for none or 1 + thread, snoop is 0 for none or 1
 -- for line 0 (the two lines are interchangeable, so line 1 adds nothing).
--- Drain ready 2 holds the drain back because the L2 set is full of the other
--- thread's lines, until one of them is spilled.
+-- A commit raises l2_commit_valid, which then holds until the commit is
+-- taken. Drain ready 2 holds the drain back because the L2 set is full of the
+-- other thread's lines, until one of them is spilled.
 ruleset spill: 0..4; commit: 0..2; abort: 0..2; drain_ready: 0..2;
         snoop: 0..1; seed_write: boolean do
 rule "cycle"
@@ -231,7 +254,7 @@ rule "cycle"
   (drain_ready = 0 | st.skid[0].valid) &
   (drain_ready != 1 | !st.full) &
   (drain_ready != 2 | (!st.full & st.txn[1 - st.commit_thread] = RUNNING)) &
-  (commit = 0 | (!st.active & running(st, commit - 1))) &
+  (commit = 0 | (!st.request.valid & running(st, commit - 1))) &
   (abort = 0 | l2_may_act(st, abort - 1)) &
   (spill = 0 | (spill_ready(st) & l2_may_act(st, (spill - 1) / 2)))
 ==>
@@ -243,8 +266,11 @@ var
   spill_line: line_t;
   seed_change: boolean;
   abort_taken: boolean;
+  abort_marks: boolean;
   abort_thread: thread_t;
   l2_abort: boolean;
+  commit_valid: boolean;
+  commit_taken: boolean;
   commit_thread: thread_t;
   drain_thread: thread_t;
   handshake: boolean;
@@ -282,19 +308,24 @@ begin
     spill_line := (spill - 1) % 2;
   end;
   head := c.skid[0];
-  if commit != 0 then
+  commit_valid := c.request.valid | commit != 0;
+  if c.request.valid then
+    commit_thread := c.request.thread;
+  elsif commit != 0 then
     commit_thread := commit - 1;
   end;
+  commit_taken := commit_valid & !c.active;
   if c.active then
     drain_thread := c.commit_thread;
   end;
   abort_taken := false;
+  abort_marks := false;
   l2_abort := false;
   if abort != 0 then
     abort_thread := abort - 1;
-    abort_taken := !(c.active & c.commit_thread = abort_thread) &
-                   !(commit != 0 & commit_thread = abort_thread);
-    l2_abort := running(c, abort_thread) & !(commit != 0 & commit_thread = abort_thread);
+    abort_taken := !(c.active & c.commit_thread = abort_thread);
+    abort_marks := commit_valid & commit_thread = abort_thread;
+    l2_abort := running(c, abort_thread);
   end;
 
   -- done pulse seen by the L2
@@ -308,10 +339,15 @@ begin
         assert !c.handed[t][l] "commit done without a spilled line";
       end;
     end;
+    assert !c.aborted[t] | c.done.fail "aborted transaction reported success";
+    assert !c.offered | !c.done.fail "fail after a drain valid of the same commit";
     for l: line_t do
       st.handed[t][l] := false;
     end;
     st.txn[t] := RUNNING;
+    st.aborted[t] := false;
+    st.offered := false;
+    st.commit_marked := false;
     undefine st.done;
     st.done.valid := false;
   end;
@@ -332,7 +368,7 @@ begin
                        (c.p2.valid & c.p2.thread = drain_thread) |
                        (spill != 0 & spill_thread = drain_thread);
     if !spill_of_thread then
-      if c.overflow[drain_thread] then
+      if c.overflow[drain_thread] | c.commit_marked then
         discard_thread(st, drain_thread);
         removed[drain_thread] := c.present[drain_thread];
         st.done.valid := true;
@@ -376,7 +412,6 @@ begin
 
     clear_entry(st.entry[head.way]);
     st.present[t][l] := false;
-    removed[t][l] := true;
     st.handed[t][l] := false;
     if head.last then
       for l: line_t do
@@ -392,6 +427,9 @@ begin
     end;
   end;
   st.held := c.skid[0].valid & !handshake;
+  if c.skid[0].valid then
+    st.offered := true;
+  end;
   if drain_ready = 2 then
     st.full := true;
   end;
@@ -460,15 +498,27 @@ begin
     end;
   end;
 
-  -- commit handshake
-  if commit != 0 then
+  -- commit handshake, or the request waits
+  if commit_taken then
     st.active := true;
     st.commit_thread := commit_thread;
+    st.commit_marked := c.request_marked | abort_marks;
     st.started := false;
     st.pointer := 0;
+    st.offered := false;
     st.txn[commit_thread] := COMMITTING;
-  elsif !st.active then
-    undefine st.commit_thread;
+    undefine st.request;
+    st.request.valid := false;
+    st.request_marked := false;
+  else
+    if commit_valid then
+      st.request.valid := true;
+      st.request.thread := commit_thread;
+      st.request_marked := c.request_marked | abort_marks;
+    end;
+    if !st.active then
+      undefine st.commit_thread;
+    end;
   end;
 
   -- spill P2
@@ -504,8 +554,9 @@ begin
       end;
     end;
 
-    -- a dropped spill is present up to its P2 only
-    if drop & !holds(c, t, l) then
+    -- A dropped spill is present up to its P2 only. A protocol error never
+    -- was, and must not hide a drained line of the same thread from a snoop.
+    if drop & !c.p2.illegal & !holds(c, t, l) then
       st.present[t][l] := false;
       removed[t][l] := true;
     end;
@@ -558,6 +609,9 @@ begin
     for l: line_t do
       st.handed[abort_thread][l] := false;
     end;
+    if commit_valid & commit_thread = abort_thread then
+      st.aborted[abort_thread] := true;
+    end;
   end;
 
   -- hash seeds
@@ -598,7 +652,8 @@ begin
       undefine st.snoop.old_seed;
     case 3:
       for t: thread_t do
-        conflict := c.snoop.spill[t] | (c.snoop.hit[t] & (c.snoop.busy | holds(c, t, l)));
+        conflict := c.snoop.spill[t] | c.snoop.drained[t] |
+                    (c.snoop.hit[t] & (c.snoop.busy | holds(c, t, l)));
         assert !c.snoop.need[t] | conflict "false clear";
         if !c.snoop.busy & !c.snoop.spill[t] then
           assert conflict = c.snoop.need[t] "conflict without a held line";
@@ -612,19 +667,22 @@ begin
     else
       for t: thread_t do
         st.snoop.need[t] := c.snoop.need[t] & !removed[t][l];
+        st.snoop.drained[t] := c.snoop.drained[t] | (handshake & drain_thread = t & head.line = l);
       end;
       st.snoop.stage := c.snoop.stage + 1;
     end;
   end;
 
-  -- S0 handshake
+  -- S0 handshake. The snoop is ordered at acceptance, so a line that the L2
+  -- takes in this cycle is still present for it.
   if snoop != 0 then
     undefine st.snoop;
     st.snoop.valid := true;
     st.snoop.stage := 1;
     st.snoop.line := snoop - 1;
     for t: thread_t do
-      st.snoop.need[t] := st.present[t][snoop - 1];
+      st.snoop.drained[t] := handshake & drain_thread = t & head.line = snoop - 1;
+      st.snoop.need[t] := st.present[t][snoop - 1] | st.snoop.drained[t];
     end;
   end;
 

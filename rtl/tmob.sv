@@ -29,6 +29,7 @@ module tmob #(
   output logic [511:0] l2_drain_data,
   output logic [63:0]  l2_drain_ecc,
   output logic         l2_drain_poison,
+  output logic         l2_drain_addr_error,
 
   // Transaction control
   input  logic         l2_commit_valid,
@@ -155,6 +156,7 @@ module tmob #(
   logic [1:0]                  signature_clear;
   logic [1:0]                  signature_wipe;
   logic [1:0]                  signature_nonempty;
+  logic [1:0]                  signature_stage;
   logic [1:0]                  signature_set;
   logic [3:0][INDEX_WIDTH-1:0] signature_index;
   logic [3:0][INDEX_WIDTH-1:0] probe_index;
@@ -201,6 +203,10 @@ module tmob #(
   logic                        inflight_thread;
   logic [41:0]                 inflight_addr;
 
+  logic [2:0]                  taken_valid;
+  logic [2:0]                  taken_thread;
+  logic [2:0][41:0]            taken_addr;
+
   logic                        search_start;
   logic                        search_any;
   logic                        candidate_valid;
@@ -230,6 +236,7 @@ module tmob #(
     .spill_kill              (spill_kill),
     .overflow_clear          (thread_clear),
     .signature_nonempty      (signature_nonempty),
+    .signature_stage         (signature_stage),
     .signature_set           (signature_set),
     .signature_index         (signature_index),
     .tag_read                (spill_tag_read),
@@ -291,7 +298,10 @@ module tmob #(
     .inflight_valid    (inflight_valid),
     .inflight_thread   (inflight_thread),
     .inflight_addr     (inflight_addr),
-    .spill_kill        (spill_kill)
+    .spill_kill        (spill_kill),
+    .taken_valid       (taken_valid),
+    .taken_thread      (taken_thread),
+    .taken_addr        (taken_addr)
   );
 
   // Signatures
@@ -299,6 +309,7 @@ module tmob #(
     .clk         (clk),
     .scan_en     (scan_en),
     .core_reset  (core_reset_q),
+    .set_stage   (signature_stage),
     .set_enable  (signature_set),
     .set_index   (signature_index),
     .clear       (signature_clear),
@@ -396,6 +407,10 @@ module tmob #(
     .drain_data               (l2_drain_data),
     .drain_ecc                (l2_drain_ecc),
     .drain_poison             (l2_drain_poison),
+    .drain_addr_error         (l2_drain_addr_error),
+    .taken_valid              (taken_valid),
+    .taken_thread             (taken_thread),
+    .taken_addr               (taken_addr),
     .commit_active            (commit_active),
     .commit_active_next       (commit_active_next),
     .commit_was_active        (commit_was_active),

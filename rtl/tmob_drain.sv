@@ -1,8 +1,10 @@
 // Commit, abort and the drain of a committed thread's lines to the L2.
-// A commit starts once the thread has no spill in flight, then fails at once on overflow,
-// ends at once with no line, or streams the lines in entry order, one a cycle. D1 reads data,
-// check bits and tag, D2 registers the read, D3 corrects the words and the tag, and an output
-// register with a three-line skid buffer drives the west edge, fed on credit.
+// A commit starts once the thread has no spill in flight, then fails at once on overflow or
+// when an abort of its thread came while it was requested, ends at once with no line, or
+// streams the lines in entry order, one a cycle. D1 reads data, check bits and tag, D2
+// registers the read, D3 corrects the words and the tag, and an output register with a
+// three-line skid buffer drives the west edge, fed on credit. The last three lines taken by
+// the L2 are kept for the snoop's S3.
 
 module tmob_drain (
   input  logic         clk,
@@ -28,6 +30,12 @@ module tmob_drain (
   output logic [511:0] drain_data,
   output logic [63:0]  drain_ecc,
   output logic         drain_poison,
+  output logic         drain_addr_error,
+
+  // Lines taken in the last three cycles, newest first
+  output logic [2:0]   taken_valid,
+  output logic [2:0]   taken_thread,
+  output logic [2:0][41:0] taken_addr,
 
   // Commit state for the other units
   output logic         commit_active,
@@ -103,6 +111,7 @@ module tmob_drain (
   logic       end_now;
   logic       done_q;
   logic       fail_q;
+  logic       marked;
 
   assign commit_handshake = l2_commit_valid & !commit_active_q;
 
@@ -110,9 +119,9 @@ module tmob_drain (
   // the arrays for two cycles and the thread was not cleared in the last one. Waiting for
   // the other thread's spills too keeps this decision on flops, and costs a few cycles at most.
   assign start_ok = waiting_q & !spill_busy & !spill_busy_q & !cleared_q[commit_thread_q];
-  assign fail_start = start_ok & overflow[commit_thread_q];
-  assign empty_start = start_ok & !overflow[commit_thread_q] & !search_any;
-  assign search_start = start_ok & !overflow[commit_thread_q] & search_any;
+  assign fail_start = start_ok & (overflow[commit_thread_q] | marked);
+  assign empty_start = start_ok & !overflow[commit_thread_q] & !marked & !search_any;
+  assign search_start = start_ok & !overflow[commit_thread_q] & !marked & search_any;
   assign end_now = fail_start | empty_start | last_handshake;
   assign commit_active_next = (commit_active_q | commit_handshake) & !end_now;
 
@@ -152,13 +161,10 @@ module tmob_drain (
   assign commit_active = commit_active_q;
   assign commit_thread = commit_thread_q;
 
-  // Active in the previous cycle, with and without its handshake cycle
-  logic commit_busy_last;
-
-  assign commit_busy_last = commit_active_q | done_q;
+  // Active in the previous cycle, its handshake cycle left out
   assign commit_was_active = was_active_q;
 
-  // Abort, ignored for a thread whose commit was active when it arrived
+  // Abort, ignored for a thread whose commit was past its handshake when it arrived
   logic abort_q;
   logic abort_thread_q;
   logic abort_ignored;
@@ -176,8 +182,46 @@ module tmob_drain (
     abort_thread_q <= l2_abort_thread;
   end
 
-  assign abort_ignored = abort_q & commit_busy_last & (commit_thread_q == abort_thread_q);
+  assign abort_ignored = abort_q & was_active_q & (commit_thread_q == abort_thread_q);
   assign abort_now = abort_q & !abort_ignored;
+
+  // Abort against a commit request of its thread
+  logic request_valid_q;
+  logic request_thread_q;
+  logic handshake_q;
+  logic request_hit;
+  logic request_marked_q;
+  logic commit_marked_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      request_valid_q <= 1'b0;
+      handshake_q <= 1'b0;
+    end else begin
+      request_valid_q <= l2_commit_valid;
+      handshake_q <= commit_handshake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_thread_q <= l2_commit_thread;
+  end
+
+  // The abort and the request seen here are a cycle old. The mark waits with the request
+  // until the cycle after its handshake, and then goes straight to the start decision,
+  // because the commit may start in that very cycle.
+  assign request_hit = abort_now & request_valid_q & (request_thread_q == abort_thread_q);
+  assign marked = commit_marked_q | (handshake_q & (request_marked_q | request_hit));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      request_marked_q <= 1'b0;
+      commit_marked_q <= 1'b0;
+    end else begin
+      request_marked_q <= (request_marked_q | request_hit) & !handshake_q;
+      commit_marked_q <= marked & !start_ok;
+    end
+  end
 
   logic protocol_error_q;
 
@@ -313,7 +357,7 @@ module tmob_drain (
   );
 
   assign corrected_line = {word_corrected, word_uncorrectable, tag_corrected, tag_uncorrectable,
-                           d3_entry_q, d3_last_q, (|word_uncorrectable) | tag_uncorrectable,
+                           d3_entry_q, d3_last_q, |word_uncorrectable,
                            corrected_addr, corrected_ecc, corrected_data};
 
   // Error counts of the lines that the L2 takes, two cycles after the handshake
@@ -363,6 +407,28 @@ module tmob_drain (
   assign data_uncorrectable_count = data_uncorrectable_count_q;
   assign tag_corrected_event = tag_corrected_q;
   assign tag_uncorrectable_event = tag_uncorrectable_q;
+
+  // Lines taken by the L2 in the last three cycles, newest first
+  logic [1:0]       taken_older_q;
+  logic [2:0]       taken_thread_q;
+  logic [2:0][41:0] taken_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      taken_older_q <= '0;
+    end else begin
+      taken_older_q <= {taken_older_q[0], taken_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_thread_q <= {taken_thread_q[1:0], commit_thread_q};
+    taken_addr_q <= {taken_addr_q[1:0], out_q.addr};
+  end
+
+  assign taken_valid = {taken_older_q, taken_q};
+  assign taken_thread = taken_thread_q;
+  assign taken_addr = taken_addr_q;
 
   // Output register and skid buffer
   line_t      skid [3];
@@ -414,6 +480,7 @@ module tmob_drain (
     if (core_reset) begin
       out_q.last <= 1'b0;
       out_q.poison <= 1'b0;
+      out_q.tag_uncorrectable <= 1'b0;
     end else begin
       out_q <= out_next;
     end
@@ -448,6 +515,7 @@ module tmob_drain (
   assign drain_data = out_q.data;
   assign drain_ecc = out_q.ecc;
   assign drain_poison = out_q.poison;
+  assign drain_addr_error = out_q.tag_uncorrectable;
   assign drain_held = out_valid_q & !l2_drain_ready;
   assign drain_clear = drain_handshake;
   assign drain_clear_entry = out_q.entry;

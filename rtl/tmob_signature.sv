@@ -2,7 +2,9 @@
 // A written spill sets one bit per bank of its thread at the end of P2, and commit, abort or a
 // failed commit clears the thread's signature in one cycle. A snoop's four bank indices read
 // one bit per bank and thread, and a thread hits when all four are set. Every bank sits behind
-// its own clock gate, so the late P2 write decision only reaches the gate enables.
+// its own clock gate, opened for each spill of its thread in P2. The late P2 write decision
+// goes to the flops' data, because at the gate it had lost the depth of the gate's own
+// subtree and the gate's setup time, and missed 850 MHz after the clock tree.
 
 module tmob_signature #(
   parameter int SIG_BITS = 1024,
@@ -13,7 +15,8 @@ module tmob_signature #(
   input  logic                            scan_en,
   input  logic                            core_reset,
 
-  // Set from a written spill
+  // Set from a written spill, within the P2 cycle of a spill of that thread
+  input  logic [1:0]                      set_stage,
   input  logic [1:0]                      set_enable,
   input  logic [3:0][INDEX_WIDTH-1:0]     set_index,
 
@@ -33,7 +36,7 @@ module tmob_signature #(
     logic [3:0] probe_bit;
     logic       nonempty_q;
 
-    assign bank_enable = core_reset | clear[t] | set_enable[t];
+    assign bank_enable = core_reset | clear[t] | set_stage[t];
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic                 bank_clock;
@@ -47,7 +50,7 @@ module tmob_signature #(
         .gated_clk (bank_clock)
       );
 
-      assign set_bit = BANK_BITS'(1) << set_index[b];
+      assign set_bit = set_enable[t] ? BANK_BITS'(1) << set_index[b] : '0;
 
       always_ff @(posedge bank_clock) begin
         if (core_reset | wipe[t]) begin
@@ -73,6 +76,7 @@ module tmob_signature #(
     assign nonempty[t] = nonempty_q;
 
     wipe_without_set: assert property (@(posedge clk) core_reset || !(set_enable[t] && wipe[t]));
+    set_within_stage: assert property (@(posedge clk) core_reset || !set_enable[t] || set_stage[t]);
   end
 
 endmodule

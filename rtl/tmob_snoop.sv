@@ -1,9 +1,9 @@
 // Snoop checker: one request a cycle, answered five cycles after acceptance.
-// S1 hashes the address into the four bank indices. S2 reads both signatures and, on a hit,
-// reads the set's four tags unless a spill or the drain holds them. S3 decides per thread:
-// the exact tag compare with the valid and owner flops when the tags were read, conflict
-// when they were busy, and always conflict for a live spill of that thread to the same line
-// whose signature bits were not yet set in S2. S4 and S5 carry the answer to the north edge.
+// S1 hashes the address into the four bank indices, and S2 reads both signatures and, on a
+// hit, the set's four tags unless a spill or the drain holds them. S3 decides per thread from
+// the exact tag compare, or conflict when the tags were busy, and adds conflict for a live
+// spill of the line not yet in the signature and for the line taken by the L2 on the drain
+// port since acceptance. S4 and S5 carry the answer to the north edge.
 
 module tmob_snoop #(
   parameter int SIG_BITS = 1024,
@@ -44,7 +44,12 @@ module tmob_snoop #(
   input  logic                        inflight_valid,
   input  logic                        inflight_thread,
   input  logic [41:0]                 inflight_addr,
-  input  logic [1:0]                  spill_kill
+  input  logic [1:0]                  spill_kill,
+
+  // Lines taken on the drain port in the last three cycles
+  input  logic [2:0]                  taken_valid,
+  input  logic [2:0]                  taken_thread,
+  input  logic [2:0][41:0]            taken_addr
 );
 
   // S0: north-edge registers
@@ -121,10 +126,11 @@ module tmob_snoop #(
 
   assign inflight_match = inflight_valid & (inflight_addr == s2_addr_q);
 
-  logic       s3_valid_q;
-  logic [1:0] s3_signature_hit_q;
-  logic       s3_busy_q;
-  logic [1:0] s3_inflight_q;
+  logic        s3_valid_q;
+  logic [1:0]  s3_signature_hit_q;
+  logic        s3_busy_q;
+  logic [1:0]  s3_inflight_q;
+  logic [41:0] s3_addr_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -139,12 +145,15 @@ module tmob_snoop #(
     s3_busy_q <= tag_busy;
     s3_inflight_q[0] <= inflight_match & !inflight_thread;
     s3_inflight_q[1] <= inflight_match & inflight_thread;
+    s3_addr_q <= s2_addr_q;
   end
 
   // S3: decision
   logic [3:0] near;
   logic [1:0] exact;
   logic [1:0] inflight_live;
+  logic [2:0] taken_match;
+  logic [1:0] drained;
   logic [1:0] conflict;
 
   assign near = state_valid & (tag_match | tag_ambiguous);
@@ -155,8 +164,17 @@ module tmob_snoop #(
   // takes back the one that was then in P2, whose line it removes a cycle later.
   assign inflight_live = s3_inflight_q & ~spill_kill;
 
+  // The lines taken from S0 to S2 are gone from the valid flops, and after a commit's last
+  // line from the signature too, but the L2 may have looked the snoop up before they arrived.
+  for (genvar k = 0; k < 3; k++) begin : g_taken
+    assign taken_match[k] = taken_valid[k] & (taken_addr[k] == s3_addr_q);
+  end
+
+  assign drained[0] = |(taken_match & ~taken_thread);
+  assign drained[1] = |(taken_match & taken_thread);
+
   // Busy tags answer conflict for every thread whose signature hit.
-  assign conflict = (s3_signature_hit_q & (s3_busy_q ? 2'b11 : exact)) | inflight_live;
+  assign conflict = (s3_signature_hit_q & (s3_busy_q ? 2'b11 : exact)) | inflight_live | drained;
 
   // S4 and S5: carry to the response flops
   logic       s4_valid_q;

@@ -38,6 +38,7 @@ module tmob_spill #(
 
   // Signatures
   input  logic [1:0]                  signature_nonempty,
+  output logic [1:0]                  signature_stage,
   output logic [1:0]                  signature_set,
   output logic [3:0][INDEX_WIDTH-1:0] signature_index,
 
@@ -271,6 +272,8 @@ module tmob_spill #(
   assign data_write_check = write_check_q;
   assign array_busy = p1_q | p2_q | write_q;
 
+  assign signature_stage[0] = p2_q & !thread_q;
+  assign signature_stage[1] = p2_q & thread_q;
   assign signature_set[0] = write & !thread_q;
   assign signature_set[1] = write & thread_q;
   assign signature_index = index_q;
