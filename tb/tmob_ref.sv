@@ -39,6 +39,7 @@ package tmob_ref_pkg;
     bit [511:0] data;
     bit [63:0]  ecc;
     bit         poison;
+    bit         addr_error;
     bit [3:0]   corrected_words;
     bit [3:0]   uncorrectable_words;
     bit [1:0]   tag_status;
@@ -353,7 +354,8 @@ package tmob_ref_pkg;
       decode_tag(tag_word[entry], address, status);
       result.line = address;
       result.tag_status = 2'(status);
-      result.poison = (status == 2);
+      result.addr_error = (status == 2);
+      result.poison = 0;
       result.corrected_words = 0;
       result.uncorrectable_words = 0;
       for (int w = 0; w < 8; w++) begin
@@ -373,15 +375,11 @@ package tmob_ref_pkg;
     // The drain counts a line's events between its D3 and two cycles
     // later, which lies before the handshake; while the commit runs the
     // reads take the lines still to go as a slack (drain_slack).
-    // A poisoned tag may or may not count the clean words of its line.
     function void drain_accept(int entry, longint cycle);
       drain_line_t result = drain_expect(entry);
       valid[entry] = 0;
       count_window(DATA_CORRECTED, result.corrected_words, result.corrected_words, cycle, cycle + 2);
-      if (result.tag_status == 2)
-        count_window(DATA_UNCORRECTABLE, result.uncorrectable_words, 8, cycle, cycle + 2);
-      else
-        count_window(DATA_UNCORRECTABLE, result.uncorrectable_words, result.uncorrectable_words, cycle, cycle + 2);
+      count_window(DATA_UNCORRECTABLE, result.uncorrectable_words, result.uncorrectable_words, cycle, cycle + 2);
       if (result.tag_status == 1)
         count_window(TAG_CORRECTED, 1, 1, cycle, cycle + 2);
       if (result.tag_status == 2)
@@ -396,7 +394,7 @@ package tmob_ref_pkg;
           result = drain_expect(e);
           case (slot)
             DATA_CORRECTED: total += result.corrected_words;
-            DATA_UNCORRECTABLE: total += (result.tag_status == 2) ? 8 : result.uncorrectable_words;
+            DATA_UNCORRECTABLE: total += result.uncorrectable_words;
             TAG_CORRECTED: total += (result.tag_status == 1);
             TAG_UNCORRECTABLE: total += (result.tag_status == 2);
             default: ;

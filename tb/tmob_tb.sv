@@ -1,8 +1,10 @@
 // Top-level testbench of the overflow buffer
 
-// A snoop taken three or more cycles before the drain handshake of its
-// line answers conflict for the draining thread. A failure is counted and
-// fails the run at its end, so that the run goes on to report the rest.
+// A snoop taken in the cycle of the drain handshake of its line, or
+// earlier, answers conflict for the draining thread. A line sent with
+// l2_drain_addr_error is left out, since its address is not known. A
+// failure is counted and fails the run at its end, so that the run goes
+// on to report the rest.
 module tmob_tb_order (tmob_tb_ports ports);
   timeunit 1ns;
   timeprecision 1ps;
@@ -39,7 +41,7 @@ module tmob_tb_order (tmob_tb_ports ports);
         item.thread = 1'b0;
         snoops.push_back(item);
       end
-      if (ports.l2_drain_valid && ports.l2_drain_ready) begin
+      if (ports.l2_drain_valid && ports.l2_drain_ready && !ports.l2_drain_addr_error) begin
         item.cycle = ports.cycle;
         item.addr = ports.l2_drain_addr;
         item.thread = ports.l2_drain_thread;
@@ -49,7 +51,7 @@ module tmob_tb_order (tmob_tb_ports ports);
       if (ports.snoop_rsp_valid === 1'b1 && snoops.size() != 0) begin
         item = snoops.pop_front();
         foreach (drains[i])
-          if (drains[i].addr == item.addr && drains[i].cycle >= item.cycle + 3) begin
+          if (drains[i].addr == item.addr && drains[i].cycle >= item.cycle) begin
             checked++;
             snoop_drain_order: assert (ports.snoop_rsp_conflict[drains[i].thread] === 1'b1)
               else begin
@@ -65,6 +67,63 @@ module tmob_tb_order (tmob_tb_ports ports);
         if (drains[i].cycle > ports.cycle - 8)
           kept.push_back(drains[i]);
       drains = kept;
+    end
+  end
+
+endmodule
+
+// Commit rules seen at the ports alone. The bench's L2 holds a commit
+// request and its thread until the block takes it, and a commit that has
+// offered a line never ends with l2_commit_fail.
+module tmob_tb_commit_rules (tmob_tb_ports ports);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic   core_reset_q = 1'b1;
+  logic   waiting = 1'b0;
+  logic   waiting_thread = 1'b0;
+  logic   offered = 1'b0;
+  longint checked = 0;
+  longint failures = 0;
+
+  always @(posedge ports.aclk)
+    core_reset_q <= !ports.rst_n;
+
+  initial begin
+    forever begin
+      ports.wait_observe();
+      if (core_reset_q) begin
+        waiting = 1'b0;
+        offered = 1'b0;
+        continue;
+      end
+
+      if (waiting) begin
+        checked++;
+        commit_request_held: assert (ports.l2_commit_valid === 1'b1 && ports.l2_commit_thread === waiting_thread)
+          else begin
+            failures++;
+            $display("ERROR cycle %0d: commit_request_held: request of thread %0d waiting in %0d is now valid %b thread %b",
+                     ports.cycle, waiting_thread, ports.cycle - 1, ports.l2_commit_valid, ports.l2_commit_thread);
+          end
+      end
+      waiting = ports.l2_commit_valid === 1'b1 && ports.l2_commit_ready !== 1'b1;
+      waiting_thread = ports.l2_commit_thread;
+
+      if (ports.l2_commit_done === 1'b1) begin
+        checked++;
+        fail_after_offer: assert (!(ports.l2_commit_fail === 1'b1 && offered))
+          else begin
+            failures++;
+            $display("ERROR cycle %0d: fail_after_offer: commit of thread %0d ends with l2_commit_fail after offering a line",
+                     ports.cycle, ports.l2_done_thread);
+          end
+        offered = 1'b0;
+      end
+      if (ports.l2_drain_valid === 1'b1)
+        offered = 1'b1;
+      if (ports.l2_commit_valid === 1'b1 && ports.l2_commit_ready === 1'b1)
+        offered = 1'b0;
     end
   end
 
@@ -110,6 +169,7 @@ module tmob_tb;
     .l2_drain_data      (ports.l2_drain_data),
     .l2_drain_ecc       (ports.l2_drain_ecc),
     .l2_drain_poison    (ports.l2_drain_poison),
+    .l2_drain_addr_error(ports.l2_drain_addr_error),
     .l2_commit_valid    (ports.l2_commit_valid),
     .l2_commit_ready    (ports.l2_commit_ready),
     .l2_commit_thread   (ports.l2_commit_thread),
@@ -147,6 +207,7 @@ module tmob_tb;
   );
 
   tmob_tb_order order (.ports(ports));
+  tmob_tb_commit_rules commit_rules (.ports(ports));
 
   tmob_ref          model;
   tmob_log          log;
@@ -241,9 +302,12 @@ module tmob_tb;
   function automatic void finish_run();
     if (order.failures != 0)
       report.error(ports.cycle, $sformatf("snoop_drain_order failed %0d times", order.failures));
-    $display("RUN %0d cycles, %0d snoops answered (%0d conflicts), %0d lines drained, %0d register reads, %0d checks of snoop_drain_order",
+    if (commit_rules.failures != 0)
+      report.error(ports.cycle, $sformatf("commit_request_held or fail_after_offer failed %0d times",
+                                          commit_rules.failures));
+    $display("RUN %0d cycles, %0d snoops answered (%0d conflicts), %0d lines drained, %0d register reads, %0d checks of snoop_drain_order, %0d of the commit rules",
              ports.cycle, snoop_check.answered, snoop_check.conflicts, l2_check.drained_lines, axi_check.reads_done,
-             order.checked);
+             order.checked, commit_rules.checked);
     if (report.passed()) begin
       $display("BENCH PASS");
     end else begin

@@ -120,28 +120,40 @@ package tmob_tb_cases_errors_pkg;
                                       decoded.lines, decode_corrected)));
     endtask
 
-    // Two flipped tag bits: the drain poisons the line and sends the
-    // stored address, a snoop answers conflict, a re-spill overflows.
+    // Two flipped tag bits: a snoop still answers conflict, and the drain
+    // sends the stored address with l2_drain_addr_error, poisoned only
+    // when a word is bad too. A re-spill of such a line overflows.
     task automatic tag_two_bits();
-      spill_item poisoned;
+      spill_item bad_tag;
+      spill_item bad_both;
       spill_item ambiguous;
       spill_item again;
+      snoop_item stored_probe;
       snoop_item probe;
       commit_item drain;
       commit_item failed;
       bit [31:0] uncorrectable;
+      bit [31:0] data_uncorrectable;
       bit [31:0] drops;
       bit [31:0] sweep_uncorrectable;
+      bit [63:0] word_flip = (64'h1 << 5) | (64'h1 << 50);
+      bit drained_right;
       int answered;
       int far;
       commit_item swept;
-      line_t stored;
       report.begin_case("tag_two_bits");
       clear_counters();
-      spill_flipped(0, line_at(13, 1), (64'h1 << 3) | (64'h1 << 9), 0, 0, poisoned);
-      stored = poisoned.addr ^ 42'h208;
+      spill_flipped(0, line_at(13, 1), (64'h1 << 3) | (64'h1 << 9), 0, 0, bad_tag);
+      spill_flipped(0, line_at(18, 1), (64'h1 << 4) | (64'h1 << 11), word_flip, 0, bad_both);
+      snoop.snoop(bad_tag.addr, stored_probe);
       l2.drained.delete();
       commit_lines(0, drain);
+      drained_right = l2.drained.size() == 2
+                      && l2.drained[0].addr == (bad_tag.addr ^ 42'h208) && l2.drained[0].addr_error
+                      && !l2.drained[0].poison && l2.drained[0].data == bad_tag.data
+                      && l2.drained[1].addr == (bad_both.addr ^ 42'h810) && l2.drained[1].addr_error
+                      && l2.drained[1].poison && l2.drained[1].data == (bad_both.data ^ {8{word_flip}});
+      read_register(ADDR_COUNTER0 + 12'h04, data_uncorrectable);
       spill_flipped(0, line_at(14, 1), (64'h1 << 2) | (64'h1 << 30), 0, 0, ambiguous);
       snoop.snoop(ambiguous.addr, probe);
       l2.spill_line(0, ambiguous.addr, again);
@@ -158,13 +170,14 @@ package tmob_tb_cases_errors_pkg;
       tag_sweep(0, 3, 10, far);
       clean_up();
       wait_quiet();
-      void'(report.end_case(drain.lines == 1 && l2.drained.size() == 1 && l2.drained[0].poison
-                            && l2.drained[0].addr == stored && probe.conflict == 2'b01 && failed.fail
-                            && failed.lines == 0 && uncorrectable == 2 && drops == 1
+      void'(report.end_case(drain.lines == 2 && drained_right && stored_probe.conflict == 2'b01
+                            && data_uncorrectable == 8 && probe.conflict == 2'b01 && failed.fail
+                            && failed.lines == 0 && uncorrectable == 3 && drops == 1
                             && answered == 196 && swept.fail && sweep_uncorrectable == 196,
-                            $sformatf("poisoned line at %h, answer %b, fail %0b, TAG_UNCORRECTABLE %0d, OVERFLOW_DROPS %0d; sweep: %0d conflicts, fail %0b, TAG_UNCORRECTABLE %0d",
-                                      l2.drained.size() ? l2.drained[0].addr : 0, probe.conflict, failed.fail,
-                                      uncorrectable, drops, answered, swept.fail, sweep_uncorrectable)));
+                            $sformatf("%0d lines, sent right %0b, answer %b, DATA_UNCORRECTABLE %0d; re-spill: answer %b, fail %0b, TAG_UNCORRECTABLE %0d, OVERFLOW_DROPS %0d; sweep: %0d conflicts, fail %0b, TAG_UNCORRECTABLE %0d",
+                                      drain.lines, drained_right, stored_probe.conflict, data_uncorrectable,
+                                      probe.conflict, failed.fail, uncorrectable, drops, answered, swept.fail,
+                                      sweep_uncorrectable)));
     endtask
 
     task automatic data_one_bit();

@@ -61,17 +61,22 @@ package tmob_tb_cases_l2_pkg;
                                       second.accepted, l2.abort_taken, commit.lines)));
     endtask
 
-    // Overflow in P2 and a commit one, two or three cycles after the spill
+    // Overflow in P2 and a commit in the cycle of the spill or one, two
+    // or three cycles after it
     task automatic overflow_then_commit(string name, int delay, bit thread, int set);
       spill_item spill;
       commit_item commit;
       snoop_item probe;
+      longint start;
       report.begin_case(name);
       for (int k = 0; k < 4; k++)
         l2.spill_line(thread, line_at(set, 10 + k), spill);
-      l2.spill_line(thread, line_at(set, 20), spill);
+      start = ports.cycle + 3;
+      spill = new(thread, line_at(set, 20));
+      spill.not_before = start;
+      l2.post_spill(spill);
       commit = new(thread);
-      commit.not_before = spill.accepted + delay;
+      commit.not_before = start + delay;
       l2.post_commit(commit);
       l2.wait_commit(commit);
       ports.wait_cycles(2);
@@ -158,9 +163,118 @@ package tmob_tb_cases_l2_pkg;
       l2.drain_release = -1;
       wait_quiet();
       void'(report.end_case(l2.drained.size() == 2 && l2.drained[0].cycle == start + 3
-                            && probes[0].accepted == start && probes[0].conflict[0],
-                            $sformatf("snoop in %0d answered %b, drain handshake in %0d", probes[0].accepted,
-                                      probes[0].conflict, l2.drained.size() ? l2.drained[0].cycle : -1)));
+                            && probes[0].accepted == start && probes[0].conflict[0]
+                            && probes[1].accepted == start + 1 && probes[1].conflict[0]
+                            && probes[2].accepted == start + 2 && probes[2].conflict[0],
+                            $sformatf("snoops from %0d answered %b %b %b, drain handshake in %0d", probes[0].accepted,
+                                      probes[0].conflict, probes[1].conflict, probes[2].conflict,
+                                      l2.drained.size() ? l2.drained[0].cycle : -1)));
+    endtask
+
+    // Start of a case on a block without lines and with the counters
+    // cleared
+    task automatic begin_empty(string name);
+      report.begin_case(name);
+      clean_up();
+      clear_counters();
+      l2.drained.delete();
+      t0 = ports.cycle + 4;
+    endtask
+
+    // Thread 0 drains with the L2 holding it back while thread 1's commit
+    // request waits. An abort of thread 1 marks that commit failed, so it
+    // ends with a fail and sends neither the old line nor one spilled
+    // after the abort.
+    task automatic abort_waiting_commit();
+      spill_item old;
+      spill_item fresh;
+      spill_item spill;
+      commit_item draining;
+      commit_item waiting;
+      snoop_item old_probe;
+      snoop_item fresh_probe;
+      longint abort_at;
+      bit waited;
+      bit [31:0] errors;
+      begin_empty("abort_waiting_commit");
+      old = spill_in(1, line_at(94, 1), t0);
+      spill = spill_in(0, line_at(92, 1), t0 + 2);
+      spill = spill_in(0, line_at(93, 1), t0 + 4);
+      l2.drain_mode = DRAIN_HOLD;
+      l2.drain_release = -1;
+      draining = commit_in(0, t0 + 8);
+      for (int i = 0; i < 40 && ports.l2_drain_valid !== 1'b1; i++)
+        ports.wait_sync();
+      waiting = commit_in(1, ports.cycle + 2);
+      wait_until(waiting.not_before + 3);
+      waited = ports.l2_commit_valid === 1'b1 && ports.l2_commit_thread === 1'b1 && ports.l2_commit_ready === 1'b0;
+      abort_at = ports.cycle + 2;
+      l2.post_abort(1, abort_at);
+      fresh = spill_in(1, line_at(95, 1), abort_at + 2);
+      wait_until(abort_at + 8);
+      l2.drain_release = ports.cycle + 2;
+      l2.wait_commit(draining);
+      l2.wait_commit(waiting);
+      l2.drain_mode = DRAIN_READY;
+      l2.drain_release = -1;
+      ports.wait_cycles(2);
+      snoop.snoop(old.addr, old_probe);
+      snoop.snoop(fresh.addr, fresh_probe);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      wait_quiet();
+      void'(report.end_case(waited && l2.abort_taken == abort_at && fresh.accepted == abort_at + 2
+                            && !draining.fail && draining.lines == 2 && waiting.accepted == draining.done
+                            && waiting.done > 0 && waiting.fail && waiting.lines == 0 && l2.drained.size() == 2
+                            && l2.drained[0].thread == 0
+                            && l2.drained[1].thread == 0 && old_probe.conflict == 0 && fresh_probe.conflict == 0
+                            && errors == 0,
+                            $sformatf("request waited %0b, abort %0d, spill %0d, commit of 1 from %0d to %0d fail %0b with %0d lines, answers %b %b, PROTOCOL_ERRORS %0d",
+                                      waited, l2.abort_taken, fresh.accepted, waiting.accepted, waiting.done,
+                                      waiting.fail, waiting.lines, old_probe.conflict, fresh_probe.conflict, errors)));
+    endtask
+
+    // An abort in the cycle before the commit request rises clears the
+    // thread, and the commit that follows ends without fail and without
+    // lines.
+    task automatic abort_before_commit_request();
+      spill_item spill;
+      commit_item commit;
+      bit valid_at_abort;
+      bit [31:0] errors;
+      begin_empty("abort_before_commit_request");
+      spill = spill_in(0, line_at(96, 1), t0);
+      spill = spill_in(0, line_at(97, 1), t0 + 2);
+      l2.post_abort(0, t0 + 6);
+      commit = commit_in(0, t0 + 7);
+      wait_until(t0 + 6);
+      valid_at_abort = ports.l2_commit_valid;
+      l2.wait_commit(commit);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      wait_quiet();
+      void'(report.end_case(!valid_at_abort && l2.abort_taken == t0 + 6 && commit.accepted == t0 + 7
+                            && commit.done > 0 && !commit.fail && commit.lines == 0 && errors == 0,
+                            $sformatf("abort %0d, commit %0d, fail %0b, %0d lines, PROTOCOL_ERRORS %0d",
+                                      l2.abort_taken, commit.accepted, commit.fail, commit.lines, errors)));
+    endtask
+
+    // An abort in the cycle after the commit handshake is ignored and
+    // counted, and the commit sends every line.
+    task automatic abort_after_commit_cycle();
+      spill_item spill;
+      commit_item commit;
+      bit [31:0] errors;
+      begin_empty("abort_after_commit_cycle");
+      spill = spill_in(0, line_at(98, 1), t0);
+      spill = spill_in(0, line_at(99, 1), t0 + 2);
+      commit = commit_in(0, t0 + 6);
+      l2.post_abort(0, t0 + 7);
+      l2.wait_commit(commit);
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      wait_quiet();
+      void'(report.end_case(commit.accepted == t0 + 6 && l2.abort_taken == t0 + 7 && !commit.fail
+                            && commit.lines == 2 && errors == 1,
+                            $sformatf("commit %0d, abort %0d, fail %0b, %0d lines, PROTOCOL_ERRORS %0d",
+                                      commit.accepted, l2.abort_taken, commit.fail, commit.lines, errors)));
     endtask
 
     task automatic run_ordering();
@@ -171,10 +285,14 @@ package tmob_tb_cases_l2_pkg;
       overflow_then_commit("overflow_then_commit_1", 1, 1, 60);
       overflow_then_commit("overflow_then_commit_2", 2, 0, 61);
       overflow_then_commit("overflow_then_commit_3", 3, 1, 62);
+      overflow_then_commit("overflow_in_commit_cycle", 0, 0, 63);
       snoop_meets_spill("snoop_meets_spill_p1", 1, 70);
       snoop_meets_spill("snoop_meets_spill_p2", 0, 71);
       respill_same_line();
       snoop_drain_same_cycle();
+      abort_waiting_commit();
+      abort_before_commit_request();
+      abort_after_commit_cycle();
     endtask
 
     // The L2 holds the drain until it has spilled a line of the other
@@ -296,9 +414,12 @@ package tmob_tb_cases_l2_pkg;
       void'(report.end_case(reached, why));
     endtask
 
+    // The abort takes effect in the handshake cycle and fails the commit,
+    // which then sends no line.
     task automatic abort_in_commit_cycle();
       spill_item spill;
       commit_item commit;
+      snoop_item probe;
       bit [31:0] errors;
       trace_start("abort_in_commit_cycle");
       spill = spill_in(0, trace_x, t0);
@@ -307,11 +428,13 @@ package tmob_tb_cases_l2_pkg;
       l2.post_abort(0, t0 + 6);
       l2.wait_commit(commit);
       ports.wait_cycles(4);
+      snoop.snoop(trace_x, probe);
       read_register(ADDR_COUNTER0 + 12'h14, errors);
-      trace_end(l2.abort_taken == t0 + 6 && commit.accepted == t0 + 6 && commit.lines == 2 && !commit.fail
-                && errors == 1,
-                $sformatf("abort in %0d, commit in %0d, %0d lines, PROTOCOL_ERRORS %0d", l2.abort_taken,
-                          commit.accepted, commit.lines, errors));
+      trace_end(l2.abort_taken == t0 + 6 && commit.accepted == t0 + 6 && commit.lines == 0 && commit.fail
+                && commit.done <= t0 + 12 && probe.conflict == 0 && errors == 0,
+                $sformatf("abort in %0d, commit in %0d, done %0d, fail %0b, %0d lines, answer %b, PROTOCOL_ERRORS %0d",
+                          l2.abort_taken, commit.accepted, commit.done, commit.fail, commit.lines, probe.conflict,
+                          errors));
     endtask
 
     task automatic spill_in_commit_cycle();
@@ -517,6 +640,41 @@ package tmob_tb_cases_l2_pkg;
                           l2.drained.size(), commit.done));
     endtask
 
+    // T0 spills X again while the L2 holds X back on the drain port. P2
+    // drops that spill as a protocol error, and the snoop taken in X's
+    // handshake cycle still answers conflict from the drained result.
+    task automatic respill_while_drain_held();
+      spill_item first;
+      spill_item again;
+      snoop_item probe;
+      commit_item commit;
+      longint offered;
+      bit [31:0] errors;
+      trace_start("respill_while_drain_held");
+      first = spill_in(0, trace_x, t0);
+      l2.drain_mode = DRAIN_HOLD;
+      l2.drain_release = -1;
+      commit = commit_in(0, t0 + 2);
+      for (int i = 0; i < 40 && ports.l2_drain_valid !== 1'b1; i++)
+        ports.wait_sync();
+      offered = ports.cycle;
+      again = spill_in(0, trace_x, offered + 2);
+      probe = snoop_in(trace_x, offered + 3);
+      l2.drain_release = offered + 3;
+      l2.wait_commit(commit);
+      snoop.wait_answer(probe);
+      l2.drain_mode = DRAIN_READY;
+      l2.drain_release = -1;
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      trace_end(commit.accepted == t0 + 2 && again.accepted == offered + 2 && probe.accepted == offered + 3
+                && drained_one(trace_x, first.data) && l2.drained[0].cycle == offered + 3
+                && probe.answered == offered + 8 && probe.conflict == 2'b01
+                && commit.done == offered + 4 && !commit.fail && errors == 1,
+                $sformatf("line offered %0d, spill %0d, snoop %0d answered %b in %0d, %0d lines, done %0d, PROTOCOL_ERRORS %0d",
+                          offered, again.accepted, probe.accepted, probe.conflict, probe.answered,
+                          l2.drained.size(), commit.done, errors));
+    endtask
+
     task automatic run_model_traces();
       abort_in_commit_cycle();
       spill_in_commit_cycle();
@@ -528,6 +686,7 @@ package tmob_tb_cases_l2_pkg;
       respill_after_abort();
       abort_cycle_before_commit();
       drain_first_line();
+      respill_while_drain_held();
     endtask
 
   endclass

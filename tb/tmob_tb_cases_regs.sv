@@ -45,7 +45,7 @@ package tmob_tb_cases_regs_pkg;
       mismatches = 0;
       expect_read(ADDR_CTRL, 32'h0000_0003);
       expect_read(ADDR_STATUS, 32'h0000_0000);
-      expect_read(ADDR_PARAMS, PARAMS_VALUE);
+      expect_read(ADDR_PARAMS, 32'h0200_0300);
       for (int b = 0; b < 4; b++)
         expect_read(ADDR_SEED0 + 12'(4 * b), SEED_RESET[b]);
       for (int i = 0; i < 6; i++)
@@ -198,7 +198,7 @@ package tmob_tb_cases_regs_pkg;
     task automatic run(string test);
       case (test)
         "workload": run_workload();
-        "drain_snoop": full_drain("drain_with_snoops", 1, 1);
+        "drain_snoop": run_drain_snoop();
         "ordering": run_ordering();
         "deadlock": run_deadlock();
         "tag_errors": run_tag_errors();

@@ -69,6 +69,59 @@ package tmob_tb_cases_runs_pkg;
                                       drain_cycles, gap)));
     endtask
 
+    // Line X waits at the drain port while the L2 holds it back, a snoop
+    // of X is taken in c, and the L2 takes X in c + offset. With last set,
+    // X is the commit's only line, so that its thread's signature clears
+    // at the end of that handshake.
+    task automatic drained_result(string name, bit thread, int offset, bit last, bit [1:0] expected);
+      spill_item held;
+      spill_item other;
+      snoop_item probe;
+      commit_item commit;
+      longint start;
+      report.begin_case(name);
+      l2.spill_line(thread, line_at(100, 20 + offset), held);
+      if (!last)
+        l2.spill_line(thread, line_at(110, 20 + offset), other);
+      ports.wait_cycles(4);
+      l2.drain_mode = DRAIN_HOLD;
+      l2.drain_release = -1;
+      l2.drained.delete();
+      commit = new(thread);
+      l2.post_commit(commit);
+      for (int i = 0; i < 40 && ports.l2_drain_valid !== 1'b1; i++)
+        ports.wait_sync();
+      start = ports.cycle + 4;
+      probe = new(held.addr);
+      probe.not_before = start;
+      snoop.post(probe);
+      l2.drain_release = start + offset;
+      l2.wait_commit(commit);
+      snoop.wait_answer(probe);
+      l2.drain_mode = DRAIN_READY;
+      l2.drain_release = -1;
+      wait_quiet();
+      void'(report.end_case(probe.accepted == start && l2.drained.size() == (last ? 1 : 2)
+                            && l2.drained[0].addr == held.addr && l2.drained[0].cycle == start + offset
+                            && l2.drained[0].last == last && probe.answered == start + 5
+                            && probe.conflict == expected && !commit.fail,
+                            $sformatf("snoop in %0d answered %b in %0d, line taken in %0d, %0d lines",
+                                      probe.accepted, probe.conflict, probe.answered,
+                                      l2.drained.size() ? l2.drained[0].cycle : -1, l2.drained.size())));
+    endtask
+
+    // The full drain under snoops, then single snoops of a line that the
+    // L2 takes from one cycle before the snoop to three cycles after it
+    task automatic run_drain_snoop();
+      full_drain("drain_with_snoops", 1, 1);
+      drained_result("drained_result_example", 0, 1, 0, 2'b01);
+      drained_result("drained_result_before", 1, -1, 1, 2'b00);
+      drained_result("drained_result_same_cycle", 0, 0, 1, 2'b01);
+      drained_result("drained_result_last_1", 1, 1, 1, 2'b10);
+      drained_result("drained_result_last_2", 0, 2, 1, 2'b01);
+      drained_result("drained_result_valid_3", 1, 3, 0, 2'b10);
+    endtask
+
     task automatic mixed_traffic(string name, int cycles, int flips);
       commit_item commit;
       longint spills_before = l2.spills_taken;

@@ -51,6 +51,7 @@ package tmob_tb_l2_pkg;
     line_t      addr;
     bit         last;
     bit         poison;
+    bit         addr_error;
     bit [511:0] data;
     bit [63:0]  ecc;
   } drained_t;
@@ -164,17 +165,13 @@ package tmob_tb_l2_pkg;
           flipping.push_back(spill);
       end
 
-      if (ports.l2_commit_valid && ports.l2_commit_ready === 1'b1) begin
-        running = commits.pop_front();
-        running.accepted = n;
-      end
-
       if (ports.l2_drain_valid === 1'b1 && ports.l2_drain_ready) begin
         line.cycle = n;
         line.thread = ports.l2_drain_thread;
         line.addr = ports.l2_drain_addr;
         line.last = ports.l2_drain_last;
         line.poison = ports.l2_drain_poison;
+        line.addr_error = ports.l2_drain_addr_error;
         line.data = ports.l2_drain_data;
         line.ecc = ports.l2_drain_ecc;
         drained.push_back(line);
@@ -186,6 +183,7 @@ package tmob_tb_l2_pkg;
         end
       end
 
+      // The done pulse first, since the next commit can be taken in its cycle
       if (ports.l2_commit_done === 1'b1) begin
         done_pulses++;
         if (running != null) begin
@@ -193,6 +191,11 @@ package tmob_tb_l2_pkg;
           running.fail = ports.l2_commit_fail;
           running = null;
         end
+      end
+
+      if (ports.l2_commit_valid && ports.l2_commit_ready === 1'b1) begin
+        running = commits.pop_front();
+        running.accepted = n;
       end
     endfunction
 

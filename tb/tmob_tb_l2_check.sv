@@ -14,6 +14,15 @@ package tmob_tb_l2_check_pkg;
     bit         dropped;
   } spill_record_t;
 
+  // Line taken on the drain port: its spilled address and the address sent
+  typedef struct {
+    bit         taken;
+    bit         thread;
+    line_t      line;
+    line_t      sent;
+    bit         addr_error;
+  } drain_record_t;
+
   class tmob_l2_check;
     localparam int HISTORY = 64;
     localparam int STALL_LIMIT = 64;
@@ -27,11 +36,14 @@ package tmob_tb_l2_check_pkg;
     bit         abort_taken[HISTORY];
     bit         abort_thread[HISTORY];
     bit         commit_busy[HISTORY];
+    drain_record_t drains[HISTORY];
 
     // Commit in progress
     bit         commit_on = 0;
     bit         commit_on_start = 0;
     bit         commit_thread = 0;
+    bit         commit_marked = 0;
+    bit         abort_marked[2];
     longint     commit_cycle = 0;
     bit         drained_last = 0;
     longint     last_handshake = 0;
@@ -57,9 +69,13 @@ package tmob_tb_l2_check_pkg;
         spills[i].taken = 0;
         abort_taken[i] = 0;
         commit_busy[i] = 0;
+        drains[i].taken = 0;
       end
       commit_on = 0;
       commit_on_start = 0;
+      commit_marked = 0;
+      abort_marked[0] = 0;
+      abort_marked[1] = 0;
       drained_last = 0;
       stalled = 0;
     endfunction
@@ -70,6 +86,24 @@ package tmob_tb_l2_check_pkg;
       if (cycle < 0)
         return none;
       return spills[cycle % HISTORY];
+    endfunction
+
+    // Drained result of a snoop: a line of the thread with its address
+    // taken in the cycle. With an uncorrectable tag the block knows only
+    // the address it sent, so either answer is accepted.
+    function void drained_at(longint cycle, bit thread, line_t addr, output bit sure, output bit maybe);
+      drain_record_t drain;
+      sure = 0;
+      maybe = 0;
+      if (cycle < 0)
+        return;
+      drain = drains[cycle % HISTORY];
+      if (!drain.taken || drain.thread != thread)
+        return;
+      if (drain.addr_error)
+        maybe = drain.line == addr || drain.sent == addr;
+      else
+        sure = drain.line == addr;
     endfunction
 
     // Effective abort of a thread sampled in the cycle
@@ -142,7 +176,8 @@ package tmob_tb_l2_check_pkg;
           report.error(n, "l2_drain_valid fell before the handshake");
         else if (s.drain_addr != previous.drain_addr || s.drain_data != previous.drain_data
                  || s.drain_ecc != previous.drain_ecc || s.drain_last != previous.drain_last
-                 || s.drain_poison != previous.drain_poison || s.drain_thread != previous.drain_thread)
+                 || s.drain_poison != previous.drain_poison || s.drain_addr_error != previous.drain_addr_error
+                 || s.drain_thread != previous.drain_thread)
           report.error(n, "drain payload changed before the handshake");
       end
 
@@ -171,6 +206,8 @@ package tmob_tb_l2_check_pkg;
       end
       if (model.overflow[commit_thread])
         report.error(n, $sformatf("thread %0d drains with l2_overflow set, the commit must fail", commit_thread));
+      if (commit_marked)
+        report.error(n, $sformatf("thread %0d drains in a commit that an abort marked failed", commit_thread));
       if (entry < 0) begin
         report.error(n, $sformatf("drained line %h of thread %0d is not in the model", s.drain_addr, commit_thread));
         return;
@@ -184,6 +221,14 @@ package tmob_tb_l2_check_pkg;
         report.error(n, $sformatf("drained ecc %h of %h, expected %h", s.drain_ecc, line.line, line.ecc));
       if (s.drain_poison != line.poison)
         report.error(n, $sformatf("drain poison %0b of %h, expected %0b", s.drain_poison, line.line, line.poison));
+      if (s.drain_addr_error != line.addr_error)
+        report.error(n, $sformatf("drain address error %0b of %h, expected %0b", s.drain_addr_error, line.line,
+                                  line.addr_error));
+      drains[n % HISTORY].taken = 1;
+      drains[n % HISTORY].thread = commit_thread;
+      drains[n % HISTORY].line = model.line[entry];
+      drains[n % HISTORY].sent = line.line;
+      drains[n % HISTORY].addr_error = line.addr_error;
       model.drain_accept(entry, n);
       drained_lines++;
       if (s.drain_last != (model.lines_of(commit_thread) == 0))
@@ -203,6 +248,7 @@ package tmob_tb_l2_check_pkg;
       if (drained_last && !done && !log.core_reset(n + 1)) begin
         report.error(n + 1, "no l2_commit_done in the cycle after the last drain handshake");
         commit_on = 0;
+        commit_marked = 0;
         drained_last = 0;
         model.commit_active = 0;
       end
@@ -220,9 +266,10 @@ package tmob_tb_l2_check_pkg;
       end else begin
         if (n + 1 - commit_cycle > 7)
           report.error(n + 1, $sformatf("commit without lines ends %0d cycles after its handshake", n + 1 - commit_cycle));
-        if (next.commit_fail != model.overflow[commit_thread])
-          report.error(n + 1, $sformatf("l2_commit_fail %0b with l2_overflow[%0d] = %0b", next.commit_fail,
-                                        commit_thread, model.overflow[commit_thread]));
+        if (next.commit_fail != (model.overflow[commit_thread] || commit_marked))
+          report.error(n + 1, $sformatf("l2_commit_fail %0b with l2_overflow[%0d] = %0b and abort mark %0b",
+                                        next.commit_fail, commit_thread, model.overflow[commit_thread],
+                                        commit_marked));
         if (!next.commit_fail && model.lines_of(commit_thread) != 0)
           report.error(n + 1, $sformatf("commit of thread %0d ends with %0d lines not drained", commit_thread,
                                         model.lines_of(commit_thread)));
@@ -232,6 +279,7 @@ package tmob_tb_l2_check_pkg;
           model.clear_signature(commit_thread);
       end
       commit_on = 0;
+      commit_marked = 0;
       drained_last = 0;
       model.commit_active = 0;
     endfunction
@@ -255,6 +303,8 @@ package tmob_tb_l2_check_pkg;
         return;
       end
 
+      drains[n % HISTORY].taken = 0;
+
       // Spill taken in n
       spill.taken = s.spill_valid && s.spill_ready;
       spill.thread = s.spill_thread;
@@ -271,15 +321,19 @@ package tmob_tb_l2_check_pkg;
       if (trace)
         trace_events(n, s, spill);
 
-      // Abort sampled in n
+      // Abort sampled in n. After the handshake cycle of its thread's
+      // commit it is ignored. Otherwise it also marks a commit request of
+      // its thread that is valid in n failed, whether the request waits
+      // or is taken in n.
       abort_taken[n % HISTORY] = 0;
       if (s.abort_valid) begin
         thread = s.abort_thread;
-        ignored = (commit_on_start && commit_thread == thread)
-                  || (s.commit_valid && s.commit_ready && s.commit_thread == thread);
+        ignored = commit_on_start && commit_thread == thread;
         if (ignored) begin
           model.count_window(PROTOCOL_ERRORS, 1, 1, n + 1, n + 2);
         end else begin
+          if (s.commit_valid && s.commit_thread == thread)
+            abort_marked[thread] = 1;
           abort_taken[n % HISTORY] = 1;
           abort_thread[n % HISTORY] = thread;
           for (longint p = n - 1; p <= n; p++)
@@ -314,6 +368,8 @@ package tmob_tb_l2_check_pkg;
       if (s.commit_valid && s.commit_ready) begin
         commit_on = 1;
         commit_thread = s.commit_thread;
+        commit_marked = abort_marked[s.commit_thread];
+        abort_marked[s.commit_thread] = 0;
         commit_cycle = n;
         drained_last = 0;
         model.commit_active = 1;
@@ -336,8 +392,8 @@ package tmob_tb_l2_check_pkg;
       if (s.commit_done)
         $display("TRACE %0d done thread %0d fail %0b", n, s.done_thread, s.commit_fail);
       if (s.drain_valid && s.drain_ready)
-        $display("TRACE %0d drain %h thread %0d data %h last %0b poison %0b", n, s.drain_addr, s.drain_thread,
-                 s.drain_data[31:0], s.drain_last, s.drain_poison);
+        $display("TRACE %0d drain %h thread %0d data %h last %0b poison %0b address error %0b", n, s.drain_addr,
+                 s.drain_thread, s.drain_data[31:0], s.drain_last, s.drain_poison, s.drain_addr_error);
     endfunction
 
     function void finish(longint n);

@@ -29,6 +29,7 @@ package tmob_tb_log_pkg;
     bit [511:0] drain_data;
     bit [63:0]  drain_ecc;
     bit         drain_poison;
+    bit         drain_addr_error;
 
     bit         commit_valid;
     bit         commit_ready;
@@ -180,7 +181,7 @@ package tmob_tb_log_pkg;
       s.unknown_ports = {s.unknown_ports, " axi control"};
     if (ports.l2_drain_valid === 1'b1
         && $isunknown({ports.l2_drain_thread, ports.l2_drain_addr, ports.l2_drain_last, ports.l2_drain_data,
-                       ports.l2_drain_ecc, ports.l2_drain_poison}))
+                       ports.l2_drain_ecc, ports.l2_drain_poison, ports.l2_drain_addr_error}))
       s.unknown_ports = {s.unknown_ports, " drain payload"};
     if (ports.l2_commit_done === 1'b1 && $isunknown({ports.l2_commit_fail, ports.l2_done_thread}))
       s.unknown_ports = {s.unknown_ports, " done"};
@@ -213,6 +214,7 @@ package tmob_tb_log_pkg;
     s.drain_data = ports.l2_drain_data;
     s.drain_ecc = ports.l2_drain_ecc;
     s.drain_poison = ports.l2_drain_poison;
+    s.drain_addr_error = ports.l2_drain_addr_error;
 
     s.commit_valid = ports.l2_commit_valid;
     s.commit_ready = ports.l2_commit_ready === 1'b1;

@@ -24,6 +24,7 @@ interface tmob_tb_ports;
   logic [511:0] l2_drain_data;
   logic [63:0]  l2_drain_ecc;
   logic         l2_drain_poison;
+  logic         l2_drain_addr_error;
 
   // Transaction control
   logic         l2_commit_valid = 1'b0;

@@ -89,12 +89,29 @@ package tmob_tb_snoop_check_pkg;
       end
     endfunction
 
+    // A line of the thread taken on the drain port from c to c + 2 was
+    // present when the snoop was taken, and answers conflict although
+    // S3 no longer finds it.
+    function void drained(snoop_t snoop, bit thread, output bit sure, output bit maybe);
+      bit one_sure;
+      bit one_maybe;
+      sure = 0;
+      maybe = 0;
+      for (longint h = snoop.accepted; h <= snoop.accepted + 2; h++) begin
+        l2.drained_at(h, thread, snoop.addr, one_sure, one_maybe);
+        sure |= one_sure;
+        maybe |= one_maybe;
+      end
+    endfunction
+
     // S3: bounds of the answer from the valid bits at the start of S3
     function void judge(ref snoop_t snoop, longint n);
       bit present;
       bit exact;
       bit flight;
       bit flight_maybe;
+      bit gone;
+      bit gone_maybe;
       bit [1:0] low;
       bit [1:0] high;
       longint excluded;
@@ -106,6 +123,7 @@ package tmob_tb_snoop_check_pkg;
         present = model.present(t, snoop.addr, excluded);
         exact = model.tag_match(t, snoop.addr);
         in_flight(snoop, t, flight, flight_maybe);
+        drained(snoop, t, gone, gone_maybe);
         if (snoop.spill_busy) begin
           low[t] = present | flight | snoop.sig_hit[t];
           high[t] = snoop.sig_hit[t] | flight;
@@ -118,7 +136,8 @@ package tmob_tb_snoop_check_pkg;
           if (present && !low[t])
             report.error(n, $sformatf("model: line %h of thread %0d present without a signature hit", snoop.addr, t));
         end
-        high[t] = high[t] | flight_maybe;
+        low[t] = low[t] | gone;
+        high[t] = high[t] | flight_maybe | gone | gone_maybe;
         if (low[t] && !high[t])
           report.error(n, $sformatf("model: snoop of %h must and must not conflict for thread %0d", snoop.addr, t));
       end

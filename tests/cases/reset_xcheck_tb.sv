@@ -36,6 +36,7 @@ module reset_xcheck_tb;
   logic [511:0] l2_drain_data;
   logic [63:0]  l2_drain_ecc;
   logic         l2_drain_poison;
+  logic         l2_drain_addr_error;
   logic         l2_commit_ready;
   logic         l2_commit_done;
   logic         l2_commit_fail;
@@ -73,6 +74,7 @@ module reset_xcheck_tb;
     .l2_drain_data      (l2_drain_data),
     .l2_drain_ecc       (l2_drain_ecc),
     .l2_drain_poison    (l2_drain_poison),
+    .l2_drain_addr_error(l2_drain_addr_error),
     .l2_commit_valid    (1'b0),
     .l2_commit_ready    (l2_commit_ready),
     .l2_commit_thread   (1'b0),
@@ -112,20 +114,24 @@ module reset_xcheck_tb;
   // Control outputs by reset
   // The AXI handshake outputs follow axi_aresetn and the rest follow the core reset.
   // Data and address buses are left out, since they may stay unknown until a transfer.
-  logic [14:0] core_outputs;
-  logic [8:0]  axi_outputs;
+  localparam int CORE_BITS = 16;
+  localparam int AXI_BITS = 9;
+
+  logic [CORE_BITS-1:0] core_outputs;
+  logic [AXI_BITS-1:0]  axi_outputs;
 
   assign core_outputs = {l2_spill_ready, l2_drain_valid, l2_drain_thread, l2_drain_last, l2_drain_poison,
-                         l2_commit_ready, l2_commit_done, l2_commit_fail, l2_done_thread, l2_overflow,
-                         snoop_req_ready, snoop_rsp_valid, snoop_rsp_conflict};
+                         l2_drain_addr_error, l2_commit_ready, l2_commit_done, l2_commit_fail, l2_done_thread,
+                         l2_overflow, snoop_req_ready, snoop_rsp_valid, snoop_rsp_conflict};
   assign axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp};
 
-  string core_names [14:0] = '{"l2_spill_ready", "l2_drain_valid", "l2_drain_thread", "l2_drain_last",
-                               "l2_drain_poison", "l2_commit_ready", "l2_commit_done", "l2_commit_fail",
-                               "l2_done_thread", "l2_overflow[1]", "l2_overflow[0]", "snoop_req_ready",
-                               "snoop_rsp_valid", "snoop_rsp_conflict[1]", "snoop_rsp_conflict[0]"};
-  string axi_names [8:0] = '{"axi_awready", "axi_wready", "axi_bvalid", "axi_bresp[1]", "axi_bresp[0]",
-                             "axi_arready", "axi_rvalid", "axi_rresp[1]", "axi_rresp[0]"};
+  string core_names [CORE_BITS-1:0] = '{"l2_spill_ready", "l2_drain_valid", "l2_drain_thread", "l2_drain_last",
+                                      "l2_drain_poison", "l2_drain_addr_error", "l2_commit_ready",
+                                      "l2_commit_done", "l2_commit_fail", "l2_done_thread", "l2_overflow[1]",
+                                      "l2_overflow[0]", "snoop_req_ready", "snoop_rsp_valid",
+                                      "snoop_rsp_conflict[1]", "snoop_rsp_conflict[0]"};
+  string axi_names [AXI_BITS-1:0] = '{"axi_awready", "axi_wready", "axi_bvalid", "axi_bresp[1]", "axi_bresp[0]",
+                                     "axi_arready", "axi_rvalid", "axi_rresp[1]", "axi_rresp[0]"};
 
   // Reset lengths
   // rst_n must be sampled low by at least two aclk edges and axi_aresetn by one, which are
@@ -139,8 +145,8 @@ module reset_xcheck_tb;
   int core_first_cycle = -1;
   int axi_first_cycle = -1;
   int cycle = -1;
-  bit core_seen [15];
-  bit axi_seen [9];
+  bit core_seen [CORE_BITS];
+  bit axi_seen [AXI_BITS];
 
   initial begin
     if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) begin
@@ -171,13 +177,14 @@ module reset_xcheck_tb;
 
     #(CLK_PERIOD / 4);
     unknown = 0;
-    for (int index = 0; index < 15; index++) begin
+    for (int index = 0; index < CORE_BITS; index++) begin
       unknown += int'($isunknown(core_outputs[index]));
     end
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < AXI_BITS; index++) begin
       unknown += int'($isunknown(axi_outputs[index]));
     end
-    $display("%0d of 24 control output bits unknown before the first clock edge", unknown);
+    $display("%0d of %0d control output bits unknown before the first clock edge", unknown,
+             CORE_BITS + AXI_BITS);
   end
 
   // Check at 75% of each clk cycle
@@ -198,7 +205,7 @@ module reset_xcheck_tb;
       if (core_first_cycle < 0) begin
         core_first_cycle = cycle;
       end
-      for (int index = 0; index < 15; index++) begin
+      for (int index = 0; index < CORE_BITS; index++) begin
         if ($isunknown(core_outputs[index]) && !core_seen[index]) begin
           core_seen[index] = 1'b1;
           core_misses++;
@@ -211,7 +218,7 @@ module reset_xcheck_tb;
       if (axi_first_cycle < 0) begin
         axi_first_cycle = cycle;
       end
-      for (int index = 0; index < 9; index++) begin
+      for (int index = 0; index < AXI_BITS; index++) begin
         if ($isunknown(axi_outputs[index]) && !axi_seen[index]) begin
           axi_seen[index] = 1'b1;
           axi_misses++;
@@ -224,9 +231,10 @@ module reset_xcheck_tb;
       $display("core reset held %0d aclk cycles, AXI reset %0d, outputs checked from cycles %0d and %0d for %0d cycles",
                core_reset_cycles, axi_reset_cycles, core_first_cycle, axi_first_cycle, CHECK_CYCLES);
       if (core_misses + axi_misses == 0) begin
-        $display("RESET XCHECK PASS: all 24 control output bits known in every cycle");
+        $display("RESET XCHECK PASS: all %0d control output bits known in every cycle", CORE_BITS + AXI_BITS);
       end else begin
-        $display("RESET XCHECK FAIL: %0d of 24 control output bits unknown", core_misses + axi_misses);
+        $display("RESET XCHECK FAIL: %0d of %0d control output bits unknown", core_misses + axi_misses,
+                 CORE_BITS + AXI_BITS);
       end
       $finish;
     end
