@@ -3,9 +3,11 @@ Design review
 
 Before any design work the plan was checked against the specification by
 working concrete cases through it: ordinary traffic, limits, errors and mode
-changes, and the timing, area and power budgets. Each numbered row is a fault
-shown by a failing case, with the fix made to the plan and the test or run that
-covers it. The last two rows were examined and are not faults.
+changes, and the timing, area and power budgets. Rows 1 to 11 come from that
+check. Rows 12 to 15 came from a later review of the plan and the requirements,
+and are listed in the order they were found. Each numbered row is a fault shown
+by a failing case, with the fix and the test or run that covers it. The last
+two rows were examined and are not faults.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +61,9 @@ covers it. The last two rows were examined and are not faults.
        bits the drain cannot recover the address at all.
      - High
      - A stored codeword within one bit of the looked-up one matches. At two
-       bits S3 answers conflict, P2 drops the spill as an overflow and D3
-       sends the line poisoned. Both cases are counted.
+       bits S3 answers conflict and P2 drops the spill as an overflow. Both
+       cases are counted. D3 first sent such a line poisoned, which row 15
+       replaced.
      - ``test=tag_errors``, cases ``tag_one_bit``, ``tag_two_bits``
    * - 5
      - Both signatures are empty and a seed write is waiting. Thread 0's first
@@ -141,6 +144,71 @@ covers it. The last two rows were examined and are not faults.
      - Row 4 is 44 um high, and the north band takes the rest of the outline.
      - scripts/check_floorplan.tcl in CI (macro legality, orientation,
        keep-outs) and the sign-off ``macros`` check
+   * - 12
+     - Line X of thread T waits on the drain port with ``l2_drain_ready``
+       low. A snoop of X is taken in cycle 10 and misses in the L2's own
+       tags, and the L2 takes X in cycle 11. The snoop's S3 in cycle 13 finds
+       X's valid bit clear and answers clear as well, so the requester reads
+       stale memory.
+     - High
+     - S3 also compares the snoop's address with the lines that the L2 took
+       on the drain port in the snoop's S0, S1 and S2 cycles (the drained
+       result). Every line the block held when the snoop was taken then
+       answers conflict.
+     - ``test=drain_snoop``, cases ``drained_result_example``,
+       ``drained_result_before``, ``drained_result_same_cycle``,
+       ``drained_result_last_1``, ``drained_result_last_2``,
+       ``drained_result_valid_3``. The assertion ``snoop_drain_order``, now on
+       every snoop taken up to the handshake cycle. The pipeline model's
+       check false clear, which fails in ``pipeline_no_drained_result``
+   * - 13
+     - No commit point was defined. An L2 that keeps its own lines of T
+       speculative until the done pulse can fill the set that a drained line
+       needs, and then holds ``l2_drain_ready`` low for good. An L2 that makes
+       them non-speculative at the commit handshake can still receive
+       ``l2_commit_fail`` after part of the transaction was visible, when a
+       spill taken in that cycle overflows in P2.
+     - High
+     - The block already settled the outcome at the commit start, before any
+       line is offered, so the fix is in the specification. The first
+       ``l2_drain_valid`` of a commit, or the done pulse of a commit with no
+       line, is its commit point, after which the commit cannot fail. There
+       the L2 must make its own lines of T non-speculative, and it must not
+       hold ``l2_drain_ready`` low until the done pulse.
+     - ``test=ordering``, case ``overflow_in_commit_cycle``. The assertion
+       ``fail_after_offer``. The models' check fail after a drain valid of
+       the same commit, which fails in ``*_fail_at_end``
+   * - 14
+     - Thread A drains while the L2 holds it back, and thread B's commit
+       request waits. The L2 aborts B, and B's commit, taken later, finds no
+       line and reports success. An abort in the cycle of B's commit
+       handshake was ignored, so B's lines went to an L2 that had discarded
+       its own part of the transaction.
+     - High
+     - An abort of T while ``l2_commit_valid`` is high for T, waiting or in
+       the handshake cycle, takes effect and marks that commit failed. Only
+       an abort after the handshake cycle is ignored. ``l2_commit_valid``
+       must hold with its thread until the block takes it.
+     - ``test=ordering``, cases ``abort_waiting_commit``,
+       ``abort_before_commit_request``, ``abort_after_commit_cycle``.
+       ``test=model_traces``, case ``abort_in_commit_cycle``, which now
+       expects a failed commit. The assertion ``commit_request_held``. The
+       models' check aborted transaction reported success, which fails in
+       ``*_waiting_abort_unmarked`` and ``pipeline_handshake_abort_ignored``
+   * - 15
+     - Two bits of line X's stored tag flip. The review expected a false
+       clear, from S3 matching only within one bit, and a drain to a wrong
+       address. The snoop half was already handled, because S3 counts a way
+       at distance 2 as conflict (row 4). The drain half was a fault. An
+       uncorrectable tag only poisoned the line, so the L2 would write its
+       data under a wrong address.
+     - High
+     - A new output, ``l2_drain_addr_error``, is set for a line whose tag was
+       uncorrectable. The L2 must not write that line and reports a fatal
+       error. ``l2_drain_poison`` now covers the data words only.
+     - ``test=tag_errors``, case ``tag_two_bits``: conflict at *d* = 2, and
+       the drained line with the address error set and poison clear, and
+       the counters
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

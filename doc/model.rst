@@ -17,15 +17,17 @@ Message model
 
 The buffer state is the two entries (valid, owner, line, data), the overflow
 flags, both signatures as sets of lines, a pending seed, one spill between
-acceptance and write, the commit phase (waiting, draining), one drain line and
-the done pulse. The L2 holds one way of the colliding set and tracks, for each
-thread and line, what it has handed over and the data it sent last. Data is one
-bit that changes with every spill of a line, which is enough to tell the last
-copy from an older one.
+acceptance and write, the commit request, which holds until it is taken and
+carries an abort's mark, the commit phase (waiting, draining), one drain line
+and the done pulse. The L2 holds one way of the colliding set and tracks, for
+each thread and line, what it has handed over and the data it sent last. Data
+is one bit that changes with every spill of a line, which is enough to tell the
+last copy from an older one.
 
-The events are: L2 write, spill, spill write (the outcome of P2), commit,
-abort, drain start (D0), drain line, drain acceptance, done, snoop and seed
-write and switch. A message that the state does not expect is an error: a done
+The events are: L2 write, spill, spill write (the outcome of P2), commit
+request, commit taken, abort, drain start (D0), drain line, drain acceptance,
+done, snoop and seed write and switch. A message that the state does not
+expect is an error: a done
 pulse for a thread that is not committing, a drained line that the L2 never
 spilled, a legal spill taken as a protocol error. The L2 can accept a drained
 line only when its way is free or holds a line of the committing thread. A way
@@ -36,15 +38,17 @@ Pipeline model
 --------------
 
 One Murphi rule is one clock cycle. Its inputs are chosen freely in every
-cycle: a spill (thread and line), a commit, an abort, the drain ready, a snoop
-and a seed write. The state holds what the block holds: valid, owner and tag of
-both ways, the signatures, the overflow flags, the pending seed and the abort's
-clear in the next cycle, the spills in P1 and P2, the snoop in S1 to S3, the
-commit state and drain pointer, D1 to D3, a skid buffer of four lines whose
-head drives D4 (the RTL's output register and the three skid entries behind
-it), and the flop that records a cycle in which the L2 held the drain back.
-It has only the stalls and bypasses that the interface specification
-(doc/interface.rst) gives, and where the RTL differs in detail the difference
+cycle: a spill (thread and line), a commit request, an abort, the drain ready,
+a snoop and a seed write. The request holds until it is taken, which is at once
+unless the other thread's commit is active. The state holds what the block
+holds: valid, owner and tag of both ways, the signatures, the overflow flags,
+the pending seed and the abort's clear in the next cycle, the spills in P1 and
+P2, the snoop in S1 to S3, the waiting request and the abort's mark on it or on
+the active commit, the commit state and drain pointer, D1 to D3, a skid buffer
+of four lines whose head drives D4 (the RTL's output register and the three
+skid entries behind it), and the flop that records a cycle in which the L2
+held the drain back. It has only the stalls and bypasses that the interface
+specification gives, and where the RTL differs in detail the difference
 is listed under What the models leave out. The model has:
 
 - tag priority spill, then drain, then snoop (a snoop that hits while a spill
@@ -56,7 +60,12 @@ is listed under What the models leave out. The model has:
 - the seed switch, which holds spill acceptance for its cycle,
 - the abort, which drops the thread's spills in P0 to P2 and clears its entries
   and signature at the end of the next cycle,
-- the commit, whose D0 waits until no spill of the thread is in P0 to P2.
+- the abort of a thread whose commit request is up, waiting or in its
+  handshake cycle, which takes effect and marks the commit, so that the commit
+  fails at its start,
+- the commit, whose D0 waits until no spill of the thread is in P0 to P2,
+- the drained result, with which S3 answers conflict for a line of the thread
+  that the L2 took on the drain port from S0 to S2.
 
 The L2 may hold the drain back at will. It can also decide that its set is full
 of the other thread's lines, and then it keeps ``l2_drain_ready`` low until it
@@ -67,10 +76,10 @@ Properties
 
 Each check below is named by the message it prints when it fails. Both models
 check ownership, stored data, signatures, presence, false clears, the order of
-drained lines and done, and that a commit can always end. The checks on the
-drain pipeline, the exact answer and the drain rate are in the pipeline model
-only, and those of a legal spill and a running drain in the message model
-only. The last column names the broken variant in ``model/run.sh`` that makes
+drained lines and done, the outcome of an aborted or failed commit, and that a
+commit can always end. The checks on the drain pipeline, the exact answer and
+the drain rate are in the pipeline model only, and those of a legal spill and
+a running drain in the message model only. The last column names the broken variant in ``model/run.sh`` that makes
 each check fail, so that every check has been seen to fail once.
 ``model/run.sh --broken`` builds every variant and passes only when each fails
 on the property named. The variants change one
@@ -136,12 +145,25 @@ is marked as such).
        ``pipeline_commit_cycle_spill_dropped``: a spill in the commit handshake
        cycle is taken as a protocol error.
    * - false clear
-     - A snoop answers conflict for every thread whose line is present in
-       S3. In the pipeline model this includes a drain handshake of the line
-       in the S3 cycle (ordering rule 2).
+     - A snoop answers conflict for every thread whose line was present when
+       the snoop was taken. In the pipeline model a line that the L2 takes in
+       that cycle or in the two after it is answered by the drained result.
      - ``*_no_spill_compare``: no in-flight compare.
        ``pipeline_s3_after_drain_clear``: S3 takes a line whose drain
        handshake falls in the same cycle as gone.
+       ``pipeline_no_drained_result`` (rule change): S3 decides from the
+       valid bits and signatures alone.
+   * - aborted transaction reported success
+     - A commit whose request was up when the L2 aborted its thread ends with
+       a fail.
+     - ``*_waiting_abort_unmarked``: an abort while the request waits leaves
+       the commit unmarked. ``pipeline_handshake_abort_ignored``: an abort in
+       the handshake cycle is ignored.
+   * - fail after a drain valid of the same commit
+     - A failed commit offers no line, because its outcome is settled at its
+       start.
+     - ``*_fail_at_end``: a marked commit drains its lines and reports the
+       fail with its done pulse.
    * - conflict without a held line
      - With the tags free in S2 and no spill in flight, the answer is exact.
      - ``pipeline_no_exact_check``.
@@ -155,11 +177,13 @@ is marked as such).
        drain (design review finding 1).
 
 A present line is defined as in the interface specification. A line is present
-for a snoop from its spill's acceptance cycle until the cycle in which the L2
-accepts it on the drain port, or until its thread's abort or failed commit
-clears it. A spill that is dropped (overflow, protocol error or abort) is
-present only until its P2, and so is a spill whose P2 falls in the cycle of its
-thread's abort.
+for every snoop taken from its spill's acceptance cycle up to and including the
+cycle in which the L2 takes it on the drain port, or until its thread's abort
+or failed commit clears it. The snoop is ordered at its acceptance, so a line
+that the L2 takes after that is still answered as conflict. A spill that is
+dropped (overflow or abort) is present only until its P2, and so is a spill
+whose P2 falls in the cycle of its thread's abort. A spill taken as a protocol
+error is never present.
 
 Results
 -------
@@ -173,21 +197,25 @@ Results
      - Verifier time
      - Verdict
    * - ``tmob_messages``
-     - 222,382
-     - 8 s
+     - 834,254
+     - 17 s
      - No error found
    * - ``tmob_pipeline``
-     - 140,706
-     - 75 s
+     - 263,926
+     - 161 s
      - No error found
 
-The times are from one ``make model`` on four threads of a shared machine, in
-83 s with generation and compilation included, and vary from run to run. ``model/run.sh --broken`` builds the 32 broken
-variants and runs them on one thread each, four at a time, in about four
-minutes. A run prints::
+The times are from one ``make model`` with ``MODEL_THREADS=3`` on a shared
+machine, and vary from run to run. ``model/run.sh`` takes its thread count from
+``MODEL_THREADS`` and uses four without it. With generation and compilation
+included, the two models took 24 s and 178 s, and about 100 s of the pipeline
+model's run is the liveness proof. ``model/run.sh --broken`` builds the 38
+broken variants and runs them on one thread each, three at a time, in about
+six and a half minutes (388 s), and each fails on the property named. A run
+prints::
 
-   tmob_messages: PASS, 222382 states, 8 s (log build/model/tmob_messages.log)
-   tmob_pipeline: PASS, 140706 states, 75 s (log build/model/tmob_pipeline.log)
+   tmob_messages: PASS, 834254 states, 24 s (log build/model/tmob_messages.log)
+   tmob_pipeline: PASS, 263926 states, 178 s (log build/model/tmob_pipeline.log)
 
 Decisions
 ---------
@@ -213,6 +241,11 @@ The specification left these points open, and the models take them as below.
 - An abort of the other thread does not make room for a drained line. The L2
   refills its way, so only a spill frees it. Otherwise an abort would hide the
   deadlock of design review finding 1 from the liveness check.
+- A spill of a thread taken while its commit request waits belongs to the
+  commit, even after an abort has marked it, and is discarded when the commit
+  fails.
+- In the message model a request may wait while no commit is active, which
+  covers every order of events within the handshake cycle.
 - One snoop is in flight at a time, and snoops go to line 0 only. Snoops write
   no table and the two lines are interchangeable, so this covers every timing
   of a snoop against every history. S4 and S5 only carry the answer to the
@@ -222,8 +255,8 @@ What the models leave out
 -------------------------
 
 - Tag and data errors: every tag compare is exact (*d* = 0 or *d* ≥ 3), so the
-  *d* = 1 and *d* = 2 cases of the spill rules, poisoned lines and the counters
-  are not modelled.
+  *d* = 1 and *d* = 2 cases of the spill rules, poisoned lines, the address
+  error flag and the counters are not modelled.
 - Signature false hits: a signature is the exact set of the thread's lines, so
   the models never see a false hit that the exact check must clear.
 - More sets, ways or lines, the drain's search across groups, and the RTL's
@@ -254,12 +287,12 @@ What the models leave out
 Counterexamples
 ---------------
 
-Eight counterexamples came up while the models were written. Two were faults
-of the rules as first written, and two were cases the rules did not decide.
-The other four were faults of the models, where the block did as the rules
-say and the model's own bookkeeping was wrong. Each has a bench case in
-``tests/cases/model_traces.txt``. In the traces, thread 0 and thread 1 are T0
-and T1, and X and Y are lines in one set.
+Nine counterexamples came up while the models were written and later extended.
+Two were faults of the rules as first written, and two were cases the rules
+did not decide. The other five were faults of the models, where the block did
+as the rules say and the model's own bookkeeping was wrong. Each has a bench
+case in the testbench's ``model_traces`` run. In the traces, thread 0 and
+thread 1 are T0 and T1, and X and Y are lines in one set.
 
 The models were written at the same time as the first RTL, not before it. The
 first RTL had the fault of the first counterexample below too. It was found in
@@ -416,3 +449,50 @@ D0. The pipeline offers it four cycles after D0 (D0 in cycle *n*, D1 in
 *n* + 4). The check now expects four cycles and then one line a cycle. The RTL
 has the same four cycles from D0, with its D0 two cycles after the commit
 starts.
+
+Protocol error against a drained line (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This one came up when the drained result was added to the pipeline model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Ports
+     - Inside
+   * - 0
+     - T0 spills X.
+     -
+   * - 2
+     - T0 commit taken.
+     -
+   * - 6
+     - X offered. The L2 holds ``l2_drain_ready`` low in 6 and 7.
+     -
+   * - 8
+     - T0 spills X again.
+     - Taken as a protocol error, since the spill port is open after a cycle
+       in which the L2 held the drain back.
+   * - 9
+     - The L2 takes X. Snoop of X taken.
+     - The model sets the snoop's ``need`` and ``drained`` for T0.
+   * - 10
+     -
+     - P2 drops the protocol-error spill, and the model clears the snoop's
+       ``need`` for T0.
+   * - 12
+     -
+     - S3 answers conflict for T0 from the drained result, with ``need`` = 0.
+   * - 14
+     - ``snoop_rsp_conflict`` = 2'b01.
+     -
+
+The check that failed was conflict without a held line. The block was right,
+since the drained X was present when the snoop was taken. When P2 dropped the
+protocol-error spill, the model removed X's presence for T0 and with it the
+snoop's ``need``, although that spill had never been present. The model now
+skips protocol-error drops when it removes presence. The bench case ``respill_while_drain_held`` holds the drain
+back in the same way, counted from the cycle the line is first offered, and
+expects 2'b01 five cycles after the snoop.

@@ -2,12 +2,12 @@ Verification
 ============
 
 The testbench (``tmob_tb``) drives the block only at its ports and judges it
-only at its ports. It was written from the interface specification
-(doc/interface.rst), not from the RTL. A reference model in SystemVerilog keeps
-what the block should hold, and three scoreboards compare every cycle of the
-ports with it. Directed cases place requests on the cycles where the design
-review found faults, and random runs mix all traffic. Every run ends with
-``BENCH PASS`` only when no check failed.
+only at its ports. It was written from the interface specification, not from
+the RTL. A reference model in SystemVerilog keeps what the block should hold,
+and three scoreboards compare every cycle of the ports with it. Directed cases
+place requests on the cycles where the design review found faults, and random
+runs mix all traffic. Every run ends with ``BENCH PASS`` only when no check
+failed.
 
 Structure
 ---------
@@ -20,7 +20,9 @@ Structure
      - Contents
    * - ``tb/tmob_tb.sv``
      - Top module: clocks, the block as ``dut``, run selection, the checker
-       loop, watchdog and verdict. Also the ``snoop_drain_order`` assertion.
+       loop, watchdog and verdict. Also the port assertions
+       ``snoop_drain_order``, ``commit_request_held`` and
+       ``fail_after_offer``.
    * - ``tb/tmob_tb_ports.sv``
      - Interface with every port and the bench's drive, observe and sync
        points.
@@ -45,7 +47,9 @@ from it, rising on every even ``clk`` edge, so cycle *n* of the bench is cycle
 *n* of the interface specification. Inputs change 10% of a period after the
 rising edge and every process observes the ports at 75%, so no input or output
 moves near an edge. The AXI master drives on the even cycles and observes at
-the end of the odd ones.
+the end of the odd ones. The L2 driver records a done pulse before a commit
+handshake in the same cycle, because the next commit can be taken in the done
+cycle of the one before.
 
 The scoreboards run eight cycles behind the ports. A done pulse in cycle
 *d* tells us that a failed commit cleared its thread at the end of *d* − 1, and
@@ -67,9 +71,13 @@ scoreboard calls it at the cycle where each change happens:
   the entry with the error masks that the SRAM models applied.
 - A drain handshake takes the lowest valid entry of the committing thread. The
   model decodes the stored tag and the eight words as the block must, and
-  gives the address, data, check bits and poison to expect.
+  gives the address, data, check bits, poison and address error to expect.
 - An abort in cycle *a* clears its thread at the end of *a* + 1 and drops its
-  spills whose P2 falls in *a* + 1 or *a* + 2.
+  spills whose P2 falls in *a* + 1 or *a* + 2. An abort sampled while a commit
+  request of its thread is valid, waiting or taken in *a*, also marks that
+  commit failed, and the scoreboard then expects the done pulse with
+  ``l2_commit_fail`` and no line. An abort after the handshake cycle of its
+  thread's commit is ignored and counted in PROTOCOL_ERRORS.
 - Register writes take effect at the end of clk cycle W + 2, where W is the
   aclk edge that ends the handshake, and reads return the value of W + 1.
 
@@ -82,7 +90,9 @@ keeps each counter as a range: an event enters the upper bound when its window
 opens and the lower bound when it closes, and a clear inside a window leaves it
 in the upper bound only. While a commit runs, the upper bound also holds the
 counts of the lines still to drain, because their correction may already have
-been counted.
+been counted. Since ``l2_drain_poison`` marks only uncorrectable data words,
+DATA_UNCORRECTABLE must count exactly those words, also on a line sent with
+``l2_drain_addr_error``.
 
 Checks
 ------
@@ -99,12 +109,14 @@ Checks
        the L2 held the drain back.
    * - L2 drain
      - Every line against the model, in order: address, thread, data, check
-       bits, poison and last. Valid and payload hold until the handshake.
-       Valid only during a commit of the same thread.
+       bits, poison, address error and last. Valid and payload hold until the
+       handshake. Valid only during a commit of the same thread, and never in
+       a commit that an abort marked failed.
    * - Transaction
      - ``l2_commit_ready`` is low exactly while a commit is active. The done
        pulse comes in the cycle after the last handshake, or within seven
-       cycles of a commit without lines, with the right thread and fail bit.
+       cycles of a commit without lines, with the right thread and fail bit
+       (fail after an overflow or an abort's mark).
        ``l2_overflow`` equals the model in every cycle.
    * - Snoop
      - ``snoop_req_ready`` is high out of reset. One response per request, in
@@ -125,18 +137,27 @@ Checks
 
 For each snoop taken in cycle *c* and each thread, the scoreboard forms a lower
 and an upper bound. The lower bound is 1 when the thread's line is present in
-S3 (no false clear) or a spill of the thread to the line was taken in *c* or
-*c* + 1 and not dropped by an abort by *c* + 2. The upper bound is the
-signature hit in S2 or that spill. When no spill was taken in *c* or *c* + 1
-and no commit is active in *c* + 2, the tags were free, and the answer must be
-exact: the signature hit and a way of the thread within distance 2. When a
-spill that goes on holds the tags, the answer must be the signature hit, or 1
-for the spill in flight.
+S3 (no false clear), when a spill of the thread to the line was taken in *c* or
+*c* + 1 and not dropped by an abort by *c* + 2, or when the L2 took a line of
+the thread with that address on the drain port from *c* to *c* + 2 (the
+drained result). The L2 scoreboard keeps the lines taken on the drain port for
+this. The upper bound is the signature hit in S2, that spill or that drained
+line. When no spill was taken in *c* or *c* + 1 and no commit is active in
+*c* + 2, the tags were free, and the answer must be exact: the signature hit
+and a way of the thread within distance 2, or the drained result. When a spill
+that goes on holds the tags, the answer must be the signature hit, or 1 for
+the spill in flight or the drained line. A line sent with
+``l2_drain_addr_error`` may answer either way, because its address is not
+known.
 
-The assertion ``snoop_drain_order`` (module ``tmob_tb_order``) watches the ports
-alone: a snoop taken three or more cycles before the drain handshake of the
-same line must answer conflict for the draining thread. Each failure is
-printed and fails the run.
+Three assertions watch the ports alone. ``snoop_drain_order`` (module
+``tmob_tb_order``) checks that a snoop taken in the cycle of a line's drain
+handshake or earlier answers conflict for the draining thread. Lines sent with
+``l2_drain_addr_error`` are left out. The module ``tmob_tb_commit_rules``
+holds the other two. ``commit_request_held`` checks that the bench's L2 holds a
+waiting commit request and its thread until the block takes it, and
+``fail_after_offer`` checks that a commit that offered a line never ends with
+a fail. Each failure is printed and fails the run.
 
 Runs and cases
 --------------
@@ -163,6 +184,15 @@ check failed while it ran.
      - ``drain_with_snoops``
      - A full 512-line commit with a snoop every cycle, half of them to the
        lines around the drain pointer (design review 6).
+   * -
+     - ``drained_result_example``, ``drained_result_before``,
+       ``drained_result_same_cycle``, ``drained_result_last_1``,
+       ``drained_result_last_2``, ``drained_result_valid_3``
+     - A line held back on the drain port and one snoop of it, with the
+       handshake from one cycle before the snoop to three cycles after it.
+       In the before, same_cycle and last cases the line is the commit's
+       only one, so its thread's signature clears at the handshake. The
+       example is the one of the interface specification (design review 12).
    * - ``ordering``
      - ``spill_with_commit_below``, ``spill_with_commit_above``,
        ``spill_with_abort_below``, ``spill_with_abort_above``
@@ -170,17 +200,28 @@ check failed while it ran.
        above the other line of the thread (design review 2).
    * -
      - ``overflow_then_commit_1``, ``overflow_then_commit_2``,
-       ``overflow_then_commit_3``
+       ``overflow_then_commit_3``, ``overflow_in_commit_cycle``
      - The fifth spill to a full set, and a commit one, two and three cycles
-       after it, which must fail (design review 3).
+       after it or in its cycle, which must fail without a line (design
+       review 3 and 13).
    * -
      - ``snoop_meets_spill_p1``, ``snoop_meets_spill_p2``
      - A snoop in S2 while the spill of its line is in P1 or P2 (design
        review 7).
    * -
      - ``respill_same_line``, ``snoop_drain_same_cycle``
-     - A line overwritten by its own thread and refused to the other; a snoop
-       whose S3 falls in the cycle of its line's drain handshake.
+     - A line overwritten by its own thread and refused to the other. Then
+       three snoops taken three, two and one cycles before their line's
+       drain handshake, so that the first one's S3 falls in the handshake
+       cycle.
+   * -
+     - ``abort_waiting_commit``, ``abort_before_commit_request``,
+       ``abort_after_commit_cycle``
+     - An abort of a thread whose commit request waits while the other
+       thread drains, which must fail that commit without a line. An abort
+       in the cycle before the request rises, after which the commit ends
+       without fail or lines. An abort in the cycle after the handshake,
+       which is ignored and counted (design review 14).
    * - ``deadlock``
      - ``drain_held_for_other_spill``
      - The L2 holds the drain until it has spilled a line of the other thread;
@@ -190,9 +231,11 @@ check failed while it ran.
      - ``tag_one_bit``, ``tag_two_bits``, ``data_one_bit``, ``data_two_bits``
      - Stored tag and data errors through the SRAM error hooks: snoop,
        re-spill and commit of the line, and the counters (design review 4).
-       The tag cases also sweep one, two and three flipped bits over all 49
-       bit positions of every way, and the drain corrects a flip at every
-       tag, data and check bit.
+       A line with two flipped tag bits answers conflict and is drained with
+       ``l2_drain_addr_error`` set, and poisoned only when its words are bad
+       too (design review 15). The tag cases also sweep one, two and three
+       flipped bits over all 49 bit positions of every way, and the drain
+       corrects a flip at every tag, data and check bit.
    * - ``seeds``
      - ``seed_write_p0``, ``seed_write_p1``, ``seed_write_p2``,
        ``seed_all_terms``
@@ -229,12 +272,13 @@ check failed while it ran.
        ``dropped_spill_presence``, ``abort_in_spill_s2``,
        ``spill_in_done_cycle``, ``respill_before_commit``,
        ``respill_after_abort``, ``abort_cycle_before_commit``,
-       ``drain_first_line``
+       ``drain_first_line``, ``respill_while_drain_held``
      - One case per protocol-model counterexample, each on a block just out
        of reset with requests on the cycles of the trace, and the answers,
        drained lines, done pulse and counters that the trace gives. A further
        case, ``abort_in_commit_cycle``, holds an abort in the cycle of its
-       thread's commit handshake.
+       thread's commit handshake, which must fail the commit without a line
+       (design review 14).
 
 Figures
 -------
@@ -276,8 +320,9 @@ Choices where the specification leaves room
   signatures empty, no spill in P0 to P2 and the spill port closed. The next
   spill then uses the new seeds, and SEED_PENDING may read either value until
   then.
-- A drained line with an uncorrectable tag may count its clean words in
-  DATA_UNCORRECTABLE or not.
+- A snoop of a line sent with ``l2_drain_addr_error``, by the line's own
+  address or by the one sent, may answer either way where the drained result
+  would apply, because the block cannot know the line's address.
 - A spill taken in *c* whose P2 meets an abort in *c* + 2 does not count as
   present for a snoop taken in *c*. The interface specification removes it
   from that snoop's in-flight compare, so the block answers 0 for it. The
@@ -293,6 +338,10 @@ What is not checked
   seed switch.
 - The latency of AXI responses, beyond their order and count.
 - Counter saturation, which needs 2^32 events.
+- An abort of a thread after its own commit's handshake while a second commit
+  request of that thread waits. The specification ignores such an abort and
+  leaves the second request unmarked, but no bench traffic raises a second
+  request of a thread during its own commit.
 - Scan (``scan_en`` stays low) and any ``SIG_BITS`` other than 768, since
   the bench does not override parameters.
 
@@ -335,8 +384,8 @@ non-zero on any miss.
        time zero and held for their minimum (``rst_n`` for two aclk edges,
        ``axi_aresetn`` for one), with every other input at 0. For 64 clk
        cycles after each reset ends, no ready, valid, done, fail, last,
-       poison, thread, overflow or snoop response bit, and no AXI response
-       bit, may be X or Z (24 bits in all).
+       poison, address error, thread, overflow or snoop response bit, and no
+       AXI response bit, may be X or Z (25 bits in all).
    * - ``vt-share``
      - ``scripts/vt_share.tcl`` on ``6_final.odb``
      - SLVT cells over all standard cells must not exceed 28%. Taps, fill,
@@ -384,7 +433,7 @@ What these checks leave out:
   data and address buses, which may stay unknown until a transfer.
 - A reset shorter than its minimum. With ``rst_n`` sampled low by one aclk
   edge the check still passes, because the block clears its state at the end
-  of the first reset cycle. With no core reset at all it reports 14 of the 15
+  of the first reset cycle. With no core reset at all it reports 15 of the 16
   core-reset bits unknown.
 - Area or leakage by flavour. The SLVT limit is a share of cells.
 
@@ -392,9 +441,9 @@ The final netlist has not been built yet. The scan and SLVT checks were run
 on a netlist written from a development database after scan stitching, from
 an earlier netlist than place-2 (51,109 standard cells and 8,493 scan flops,
 no clock tree), and again on that database after the clock tree (59,095
-cells, with clock and hold buffers on the scan paths). The reset check ran on
-the RTL of commit c369b52. Cycles count the first clk edge as 0, and times
-are on three cores.
+cells, with clock and hold buffers on the scan paths). The reset check and its
+self-test last ran on the RTL of commit 065e1ed. Cycles count the first clk
+edge as 0, and times are on three cores.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +463,12 @@ are on three cores.
      - ``MISS chain 5 (clk, 559 flops): pattern out after 554 shifts``
      - 104 s
    * - ``reset-xcheck``
-     - Pass. All 24 bits are unknown before the first clock edge and known
+     - Pass. All 25 bits are unknown before the first clock edge and known
        from cycle 4 (core) and cycle 2 (AXI) on
-     - 99 s to compile, under 1 s to run
+     - 77 s to compile, 1 s to run
    * - ``reset-xcheck-selftest``
      - ``MISS snoop_rsp_valid is x in cycle 5, 1 after the core reset ended``
-     - 107 s
+     - 75 s
    * - ``vt-share``
      - Pass, SLVT 4.8% of 51,109 standard cells (4.9% of 59,095 after the
        tree)
