@@ -14,9 +14,9 @@ include flow/signoff.mk
 test:
 	scripts/ci_test.sh
 
-# Bench, mutants and the lock on the RTL alone
+# Bench, coverage, mutants and the lock on the RTL alone
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(TMOB_BUILD)/3_place.odb

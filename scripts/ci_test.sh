@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing test: the RTL checks of sign-off, the flow through placement, the early
+# Landing test: the RTL checks of sign-off with coverage, the flow through placement, the early
 # sign-off on the placed database and the floorplan check. Prints one line per step
 # and a closing count; exits non-zero when any step failed.
 set -uo pipefail
@@ -33,7 +33,7 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL)"' _ "$@"
 }
 
-signoff_step function signoff/tmob.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_function
+signoff_step function signoff/tmob.toml -j "$cores" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step place make --no-print-directory place NUM_CORES="$cores"
 signoff_step early signoff/tmob.toml -j "$cores" --early build/tmob/3_place.odb
 step check_floorplan make --no-print-directory check-floorplan
