@@ -170,10 +170,16 @@ detailed_placement
 # Each SRAM gets a BUFx12f of its own, driven from a net of the ungated tree and placed
 # beside the buffer that it shares its input with, so that the wire to the SRAM pin hangs
 # on it alone. We take the net whose arrival at the slow corner, plus the new buffer's
-# delay, comes nearest the registers' mean, at a cost of 0.5 ps for each um from the SRAM's
-# clock pin. The delay is taken as 30 ps for a first choice, and then as measured on it for
-# a second one.
+# delay, comes nearest the registers' mean less a lead, at a cost of 0.5 ps for each um
+# from the SRAM's clock pin. The delay is taken as 30 ps for a first choice, and then as
+# measured on it for a second one.
+#
+# The lead moves time from the SRAM inputs to the read paths. With the SRAMs on the mean,
+# the tag reads into P2 kept under 70 ps against the 80 ps margin for slow SRAMs, and their
+# inputs over 110 ps against 15. The data SRAMs read with 700 ps to spare, and their inputs
+# need hold buffers, so a smaller lead serves them.
 estimate_parasitics -placement
+set sram_lead {fakeram7_128x64 70.0 fakeram_256x64 40.0}
 set register_mean [mean_clock_arrival clk slow]
 
 proc arrival {pin} {
@@ -193,14 +199,15 @@ while {[llength $nets]} {
 }
 
 proc best_tap {pin delay} {
-  global taps register_mean
+  global taps register_mean sram_lead
+  set target [expr {$register_mean - [dict get $sram_lead [[[$pin getInst] getMaster] getName]]}]
   lassign [centre [$pin getBBox]] pin_x pin_y
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap inst arrival
     lassign [centre [$inst getBBox]] x y
-    set cost [expr {abs($arrival + $delay - $register_mean) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y))}]
+    set cost [expr {abs($arrival + $delay - $target) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y))}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap

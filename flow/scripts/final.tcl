@@ -2,9 +2,6 @@
 
 set database $::env(TMOB_BUILD)/5_route.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TMOB_FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set build $::env(TMOB_BUILD)
@@ -24,7 +21,6 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [dict keys $physical_only] $build/6_final.v
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
-write_sdc -no_timestamp $build/6_final.sdc
 
 # Parasitics
 # The kit has one set of extraction rules, so the same SPEF is read at both corners.
@@ -33,6 +29,14 @@ extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+
+# Constraints
+# They are read after the parasitics, as sign-off reads them, so that the port budgets
+# count from the mean arrival on the extracted tree.
+set ::clock_tree_built 1
+read_sdc $::env(TMOB_FUNC_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/6_final.sdc
 
 # Timing and clocks
 set stage 6_final

@@ -1,4 +1,4 @@
-# Fill, detailed route, antenna check and supply connections
+# Detailed route, fill, antenna check and supply connections
 
 set database $::env(TMOB_BUILD)/5_1_grt.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -7,11 +7,19 @@ set block [ord::get_db_block]
 set reports $::env(TMOB_BUILD)/reports
 set_thread_count $::env(ROUTE_THREADS)
 
+# Detailed route
+# Signals stay below the M8 and M9 supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(TMOB_BUILD)/logs/5_route_maze.log \
+  -verbose 1
+write_db $::env(TMOB_BUILD)/5_route_wires.odb
+
 # Fill
-# Every gap in every row gets a filler so that each n-well run reaches a tap. Fillers go in
-# before the router, which then sees their rails as it routes. Each gap takes the flavour
-# of its neighbours, so fillers of every flavour are offered. Decap cells are left out,
-# since their metal can crowd the pin access of the cells beside them.
+# Every gap in every row gets a filler so that each n-well run reaches a tap. Each gap takes
+# the flavour of its neighbours, so fillers of every flavour are offered. They go in after
+# the router, and only the plain fillers, whose metal is the two rails: the decap cells
+# carry M1 inside them, and placed ahead of the router they left 16,000 violations after
+# its first pass, which then cleared at about 7,000 an hour.
 set fillers {}
 foreach vt $::env(KIT_VT) {
   set flavour [string map {VT ""} $vt]
@@ -19,12 +27,6 @@ foreach vt $::env(KIT_VT) {
 }
 filler_placement $fillers
 check_placement -verbose
-
-# Detailed route
-# Signals stay below the M8 and M9 supply mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(TMOB_BUILD)/logs/5_route_maze.log \
-  -verbose 1
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this must stay empty. A violation stops

@@ -31,10 +31,10 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $copy
 
+read_spef $::env(TMOB_BUILD)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $views/tmob_func_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(TMOB_BUILD)/6_final.spef
 
 write_timing_model -library_name tmob_$corner -cell_name tmob $views/tmob_$corner.lib
 report_checks -path_delay min_max -digits 1 > $views/tmob_$corner.paths.rpt
