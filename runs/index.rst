@@ -59,3 +59,23 @@ that figure.
      - -
      - 8,079
      - cts-1.rst
+   * - cts-2
+     - dc9fe8e
+     - global route (on place-2)
+     - +0.6
+     - 0
+     - +7.7
+     - 0
+     - -
+     - 8,267
+     - cts-2.rst
+   * - route-1
+     - dc9fe8e
+     - detailed route stopped at 60% of the first pass (trial, on cts-2)
+     - -
+     - -
+     - -
+     - 0
+     - 7,661 at the stop
+     - 8,267
+     - route-1.rst
