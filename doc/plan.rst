@@ -261,6 +261,16 @@ AXI handshake state. No port accepts a transfer while the logic behind it is in
 reset. The interface document gives each reset cycle by cycle in its section
 "Resets".
 
+Each clock has one tree from its port. Clock gates that drive more than 48
+flops are copied, one copy for each compact group of flops, and the branches
+below the gates are balanced to the registers' mean arrival with small buffer
+chains. The SRAM clock pins come off the tree builder's macro tree and hang on
+the register tree ahead of the mean: the tag SRAMs by 70 ps and the data SRAMs
+by 40 ps. That lead moves time from the SRAM inputs, which have plenty, to the
+tag reads into P2, which need the 80 ps margin of the SRAM budget (see
+Memories). A chain of buffers at the root of ``aclk`` brings its mean arrival
+onto that of ``clk``.
+
 Interfaces and budgets
 ----------------------
 
@@ -775,8 +785,31 @@ instance).
 RTL freeze
 ----------
 
-.. note::
+The RTL is frozen at commit 065e1ed (``SIG_BITS`` 768). From here on an RTL
+change needs a reason from a report, a review or a failing test. The kit
+update (see Kit update) is taken by ECO without any RTL change.
 
-   The RTL freeze has not been declared yet. The outline, the columns and rows
-   and the pin plan above are provisional. The outline joins the sign-off
-   limits when the freeze is declared.
+The frozen netlist gives this outline, from the run full-1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Frozen
+   * - Cells after the scan swap (um²)
+     - 7,474
+   * - Macros (um²)
+     - 14,085
+   * - Core at 52% (um²)
+     - 41,428
+   * - Die (um)
+     - 164.490 x 263.184 (1.600:1, long side west)
+   * - Core (um)
+     - 160.164 x 258.660
+   * - Utilization after placement
+     - 53.0%
+
+``floorplan.tcl`` still derives the outline from the netlist, so the frozen
+netlist gives exactly this die. A change of the netlist that moves the die is
+an RTL change and needs the same reason.

@@ -6,6 +6,8 @@ SIGNOFF_SUMMARY := $(TMOB_BUILD)/reports/signoff_summary.txt
 .PHONY: signoff scan-sim reset-xcheck vt-share scan-sim-selftest reset-xcheck-selftest vt-share-selftest
 
 # Own checks
+# The floorplan check reads the placed database, where the outline's 52% utilization is
+# defined, since fill covers the final core.
 SCAN_SIM = $(FLOW_ROOT)/scripts/scan_shift.sh --work $(TMOB_BUILD)/scan_shift $(TMOB_BUILD)/6_final.v $(SCAN_CHAINS)
 RESET_XCHECK = $(FLOW_ROOT)/scripts/reset_xcheck.sh --work $(TMOB_BUILD)/reset_xcheck
 VT_SHARE = env VT_DATABASE=$(TMOB_BUILD)/6_final.odb $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/vt_share.tcl
@@ -55,10 +57,13 @@ vt-share-selftest: $(TMOB_BUILD)/6_final.odb
 # Full sign-off from the GDS
 # Every step runs even after one fails, so that the summary shows all of them. The design
 # is signed off only when the command says SIGNOFF PASS and each own check passes.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
+# with the run's record.
+SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) $(TMOB_BUILD)/logs
 	@set -o pipefail; failed=0; : > $(SIGNOFF_SUMMARY); \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(TMOB_BUILD)/logs/signoff.log; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(TMOB_BUILD)/logs/signoff.log; \
 	verdict=$$(tail -n 1 $(TMOB_BUILD)/logs/signoff.log); \
 	echo "signoff run: $$verdict" >> $(SIGNOFF_SUMMARY); \
 	case $$verdict in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
@@ -73,6 +78,7 @@ signoff: final
 	step scan-sim $(SCAN_SIM); \
 	step reset-xcheck $(RESET_XCHECK); \
 	step vt-share $(VT_SHARE); \
+	step floorplan env CHECK_DATABASE=$(TMOB_BUILD)/3_place.odb $(CHECK_FLOORPLAN); \
 	echo; cat $(SIGNOFF_SUMMARY); \
 	if [ $$failed -ne 0 ]; then echo "not signed off"; exit 1; fi; \
 	echo "signed off"
