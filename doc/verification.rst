@@ -497,8 +497,13 @@ These were found by probes of the bench and are not fixed yet.
   copies into one variable that is set only at time zero, and awready and
   wready never rise. The same file built with ``-fno-dfg`` passes all twelve
   runs, and the default draw, whose mutant 91 makes the two terms differ,
-  passes. The RTL passes the bench directly. Gate-level runs may meet the same
-  fault and must be read with this in mind.
+  passes. The RTL passes the bench directly. The gate-level runs on the
+  synthesized netlist of commit 065e1ed met the same fault: every run with an
+  AXI write failed, and the netlist passed all 48 runs when built with
+  ``-fno-dfg``. The term then read only inputs that the bench writes through
+  its virtual interface, so the model left them out of its run-time code. The
+  bench now also writes every such input at its idle value from the reset
+  block, which changes no stimulus and keeps them in that code.
 - Some checks are looser than the block: a commit without lines may take seven
   cycles (the block takes six), several counter windows are wider than the
   interface gives, the case ``drain_first_line`` accepts the first line from

@@ -286,6 +286,32 @@ module tmob_tb;
     // Both resets from time zero, released on an even and an odd cycle
     ports.rst_n = 1'b0;
     ports.axi_aresetn = 1'b0;
+
+    // The dataflow pass of Verilator 5.046 evaluates a netlist term that reads only inputs written
+    // through the virtual interface once, at time zero, so in gate-level runs the AXI write
+    // handshake never saw a request. Writing every such input here, at its idle value, keeps
+    // them in the model's run-time code. The stimulus is unchanged.
+    ports.l2_spill_valid = 1'b0;
+    ports.l2_spill_thread = 1'b0;
+    ports.l2_spill_addr = '0;
+    ports.l2_spill_data = '0;
+    ports.l2_spill_ecc = '0;
+    ports.l2_drain_ready = 1'b0;
+    ports.l2_commit_valid = 1'b0;
+    ports.l2_commit_thread = 1'b0;
+    ports.l2_abort_valid = 1'b0;
+    ports.l2_abort_thread = 1'b0;
+    ports.snoop_req_valid = 1'b0;
+    ports.snoop_req_addr = '0;
+    ports.axi_awvalid = 1'b0;
+    ports.axi_awaddr = '0;
+    ports.axi_wvalid = 1'b0;
+    ports.axi_wdata = '0;
+    ports.axi_wstrb = '0;
+    ports.axi_bready = 1'b0;
+    ports.axi_arvalid = 1'b0;
+    ports.axi_araddr = '0;
+    ports.axi_rready = 1'b0;
     ports.wait_cycles(8);
     ports.wait_drive();
     ports.axi_aresetn = 1'b1;
