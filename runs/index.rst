@@ -79,3 +79,13 @@ that figure.
      - 7,661 at the stop
      - 8,267
      - route-1.rst
+   * - full-1
+     - 065e1ed
+     - detailed route, stopped in pass 11 with 18 violations
+     - +0.3 (global route)
+     - 0
+     - +9.2 (global route)
+     - 0
+     - 18 at the stop
+     - 8,491
+     - full-1.rst
