@@ -18,26 +18,32 @@ that both together fill 52% of it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Quantity
      - Block plan
      - place-1
+     - full-1, frozen
    * - Macros, 18 x 16.72 x 42.0 + 4 x 16.72 x 21.6 (um²)
+     - 14,085
      - 14,085
      - 14,085
    * - Cells after scan swap (um²)
      - 7,400
      - 6,881
+     - 7,474
    * - Core at 52% (um²)
      - 41,300
      - 40,287
+     - 41,428
    * - Core (um)
      - 161 x 257
      - 157.896 x 255.150
+     - 160.164 x 258.660
    * - Die (um)
      -
      - 162.255 x 259.608
+     - 164.490 x 263.184
 
 The die is 1.6 times as tall as it is wide, so its long side faces the L2 on the
 west. The core sits 2.16 um inside the die on every side. That margin is a whole
