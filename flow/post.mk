@@ -30,7 +30,7 @@ grt: $(TMOB_BUILD)/5_1_grt.odb
 
 # Fill and detailed route
 # The router's result depends on its thread count, so the count is pinned apart from NUM_CORES.
-export ROUTE_THREADS ?= 12
+export ROUTE_THREADS ?= 14
 $(eval $(call openroad_stage,5_route,route.tcl,$(TMOB_BUILD)/5_1_grt.odb,$(ROUTE_THREADS)))
 
 route: $(TMOB_BUILD)/5_route.odb

@@ -10,9 +10,14 @@ set reports $::env(TMOB_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Layer adjustments
-# The placement estimate took a quarter of every layer's tracks away and still found no
-# overflow, with 17% of the rest in use, so the same adjustment serves here.
-set_global_routing_layer_adjustment M2-M7 0.25
+# With a quarter of every layer's tracks held back (run full-1), global route put 42% of M3's
+# and 29% of M2's tracks to use against 17 to 21% on M4 to M6 and 4% on M7, and the detailed
+# route's first pass left 21,078 markers, nearly all shorts, end-of-line and spacing on M2
+# and M3 around the cell pins; its first three passes took 2 h 8 min on 12 threads. Holding
+# back more of M2 and M3, and less above, moves the longer nets up before the router starts.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # Global route
 # With no -allow_congestion the stage stops on any overflow that remains.

@@ -8,12 +8,13 @@ set reports $::env(TMOB_BUILD)/reports
 set_thread_count $::env(ROUTE_THREADS)
 
 # Detailed route
-# Signals stay below the M8 and M9 supply mesh. The passes are capped at 16: in run full-1
+# Signals stay below the M8 and M9 supply mesh. The passes are capped at 10: in run full-1
 # the router was down to 18 M4 spacing markers after pass 6 and then spent 15 minutes on
-# each further pass without clearing them, with its report and wires still unwritten.
+# each further stubborn-tiles pass without clearing them, with its report and wires still
+# unwritten. Markers left at the cap are in the report, for the repair stage after it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(TMOB_BUILD)/logs/5_route_maze.log \
-  -droute_end_iter 16 -verbose 1
+  -droute_end_iter 10 -verbose 1
 write_db $::env(TMOB_BUILD)/5_route_wires.odb
 
 # Fill
