@@ -28,15 +28,18 @@ $(eval $(call openroad_stage,5_1_grt,global_route.tcl,$(TMOB_BUILD)/4_cts.odb $(
 
 grt: $(TMOB_BUILD)/5_1_grt.odb
 
-# Fill and detailed route
+# Detailed route and fill
 # The router's result depends on its thread count, so the count is pinned apart from NUM_CORES.
 export ROUTE_THREADS ?= 14
 $(eval $(call openroad_stage,5_route,route.tcl,$(TMOB_BUILD)/5_1_grt.odb,$(ROUTE_THREADS)))
 
-route: $(TMOB_BUILD)/5_route.odb
+route: $(TMOB_BUILD)/5_2_route_repair.odb
+
+# Repair of the markers left at the router's pass cap
+$(eval $(call openroad_stage,5_2_route_repair,route_repair.tcl,$(TMOB_BUILD)/5_route.odb,$(ROUTE_THREADS)))
 
 # Final database, parasitics and reports
-$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/5_route.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY) \
+$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/5_2_route_repair.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY) \
   $(TMOB_CLOCK_REPORT),))
 
 $(TMOB_BUILD)/6_final.v $(TMOB_BUILD)/6_final.def $(TMOB_BUILD)/6_final.sdc $(TMOB_BUILD)/6_final.spef \

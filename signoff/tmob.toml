@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by the layout flow; the RTL declares the ports and ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register interface answers only OKAY (2'b00) or SLVERR (2'b10), as the interface page gives under AXI4-Lite, so bit 0 of each response is always 0"
