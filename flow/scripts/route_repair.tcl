@@ -54,12 +54,29 @@ proc write_markers {path markers} {
 set markers [read_markers $reports/5_route_drc.rpt]
 write_markers $reports/5_2_route_repair_before.rpt $markers
 puts "route_repair: [llength $markers] markers from the detailed route"
+set nets {}
 
 if {[llength $markers]} {
   # Nets to route again: every signal net that a marker names. Supply nets are special
   # wires of the grid and stay; so do markers that name no signal net, which are listed.
-  set nets {}
+  # A marker against a macro's abstract is left too, because in run full-2 each of them lay
+  # between a pin of one macro and the obstruction of the macro abutting it, which no
+  # route can move.
   foreach marker $markers {
+    set against_macro 0
+    foreach src [regexp -all -inline {\S+} [dict get $marker srcs]] {
+      if {[regexp {^inst:(.+)$} $src -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+          set against_macro 1
+        }
+      }
+    }
+    if {$against_macro} {
+      puts "route_repair: left, against a macro: [dict get $marker layer] [dict get $marker box] \
+        [dict get $marker srcs]"
+      continue
+    }
     set named 0
     # Split on blanks, not as a Tcl list, so that escaped brackets in names stay.
     foreach src [regexp -all -inline {\S+} [dict get $marker srcs]] {
@@ -78,7 +95,9 @@ if {[llength $markers]} {
     }
   }
   puts "route_repair: routing [dict size $nets] nets again: [dict keys $nets]"
+}
 
+if {[dict size $nets]} {
   global_route -start_incremental
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -98,7 +117,7 @@ if {[llength $markers]} {
     error "route_repair: $antenna_nets nets break the antenna rules"
   }
 } else {
-  set after {}
+  set after $markers
 }
 
 write_markers $reports/5_2_route_repair_after.rpt $after
