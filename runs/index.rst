@@ -89,3 +89,13 @@ that figure.
      - 18 at the stop
      - 8,491
      - full-1.rst
+   * - full-2
+     - 065e1ed
+     - GDS and a whole sign-off (SIGNOFF FAIL, 23 checks pass, 5 fail)
+     - -33.0 (extracted)
+     - -7,303
+     - -2.5 (extracted; -16.4 at SS)
+     - 0
+     - 18
+     - 8,484
+     - full-2.rst

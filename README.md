@@ -8,40 +8,45 @@ commit drain with SEC-DED correction and a one-cycle abort. It is one flat block
 on ASAP7 at 850 MHz, built with OpenROAD-flow-scripts for synthesis and our own
 Tcl stages after it.
 
-<img src="runs/full-1/placed.png" width="220" alt="placed TMOB, run full-1">
+<img src="runs/full-2/final.png" width="220" alt="routed TMOB, run full-2">
 
 The RTL is frozen at commit 065e1ed. The die is 164.490 x 263.184 um (1.6:1,
 long side west), sized for 52% utilization by the frozen netlist, as the block
 plan gives under RTL freeze.
 
-The design is **not signed off**. The frozen netlist has run through
-placement, clock trees and global route, with timing met at global route (run
-full-1). Its detailed route did not end: the router was left with 18 M4
-spacing markers and was stopped, so there is no routed database, GDS, hand-off
-view or full sign-off run yet, and `make signoff` stops before its end.
+The design is **not signed off**. Run full-2 took the frozen netlist to GDS, and
+`make signoff` on it ended in SIGNOFF FAIL: 23 checks pass and 5 fail (slack,
+electrical, clocks, routing and rtl), while our own scan shift, reset, SLVT and
+floorplan checks pass. Each miss stands in `signoff/pending` with its figure.
+Fixes for the routing, rtl and electrical misses, and a timing repair stage on
+the routed block, landed after that run and have been run only as far as
+placement or in a trial; runs/full-2.rst gives each.
 
 ## Targets
 
+Measured by `signoff run` in run full-2 unless the row says otherwise.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +0.3 ps after global route, propagated clocks, global-route parasitics | full-1 |
-| Hold at SS and FF | >= 0 | +9.2 ps at FF, +12.6 ps at SS, after global route | full-1 |
-| SLVT share of cells | <= 28% | 9.6% after global route | full-1 |
-| Snoop response after acceptance | <= 6 cycles | 5 | sign-off bench, `bench_snoop_latency` |
-| Spill acceptance interval | one spill every second cycle | 2 | sign-off bench, `bench_spill_interval` |
-| Full 512-line commit drain | <= 530 cycles | 519 | sign-off bench, `bench_drain_cycles` |
-| Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order`, now for every snoop up to the handshake cycle; model rule 2 | bench, model |
-| Static IR drop per rail | <= 3% | not measured at sign-off. Flow estimate 2.54% VDD, 2.49% VSS after placement (full-1); 3.31% and 4.00% on the earlier cts-2 database after repair | full-1, route-1 |
-| Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um, 53.0% after placement, 55.0% after global route | full-1 |
-| Size | about 49,000 cells | 51,924 cells synthesized; 61,719 after the tree and repair | full-1 |
-| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 147.7 ps after global route (estimate, typical-only SRAM model) | full-1 |
-| Routing | no overflow, no violation | no global-route overflow; detailed route stopped at 18 violations | full-1 |
+| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | **-33.0 ps**, 699 endpoints, extracted | full-2 |
+| Hold at SS and FF | >= 0 | **-16.4 ps** at SS, **-2.5 ps** at FF, on two scan hops | full-2 |
+| SLVT share of cells | <= 28% | 9.6% (our own check) | full-2 |
+| Snoop response after acceptance | <= 6 cycles | 5 (`bench_snoop_latency`) | full-2 |
+| Spill acceptance interval | one spill every second cycle | 2 (`bench_spill_interval`) | full-2 |
+| Full 512-line commit drain | <= 530 cycles | 519 (`bench_drain_cycles`) | full-2 |
+| Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order` passes in every bench run; model rule 2 | full-2, model |
+| Static IR drop per rail | <= 3% | 1.93% (13.5 mV) at the workload's 190.8 mW, every SRAM active (estimate, typical-only SRAM model) | full-2 |
+| Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um, 53.0% after placement, 55.0% final | full-2 |
+| Size | about 49,000 cells | 51,924 cells synthesized; 61,658 final | full-2 |
+| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 152.6 ps after extraction (flow report, typical-only SRAM model) | full-2 |
+| Routing | no overflow, no violation | no global-route overflow; **18** M4 spacing markers between stacked macros | full-2 |
+| Clock pin slew at typical | <= 60 ps (sign-off) | **67.2 ps** at one register | full-2 |
+| Slew, capacitance and fanout | Liberty's limits | **246** scan enable pins over the slew limit | full-2 |
 | ECO at raised wire capacitance, no banned cell | all targets | not started | |
 
-The bench figures come from sign-off's bench check on the frozen RTL
-(commit 065e1ed with the bench of commit 199bcbb), which also passes its
-gate-level runs on the synthesized netlist. The layout figures are the flow's
-own reports, not sign-off's; runs/ has each record.
+DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
+as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
+The SRAMs are black boxes in both.
 
 ## Using it
 
