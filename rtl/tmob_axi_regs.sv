@@ -218,7 +218,7 @@ module tmob_axi_regs #(
   // Error counters
   // A clearing write wins over an increment in the same cycle.
   logic [3:0]  counter_increment [COUNTERS];
-  logic [31:0] counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
 
   assign counter_increment[0] = data_corrected_inc;
   assign counter_increment[1] = data_uncorrectable_inc;
