@@ -24,16 +24,11 @@ foreach inst [$block getInsts] {
 # The die is 1.6 times as tall as it is wide, with its long side on the west edge facing
 # the L2. The core sits 2.16 um inside it, a whole number of rows and of M4 tracks, so that
 # macros stacked from the core's south edge keep their pins on track.
-set utilization 0.52
+# The width is fixed at RTL freeze. It came from the frozen netlist's 7,474 um2 of cells
+# and 14,085 um2 of macros at 52%: W from (W - 2 margin)(1.6 W - 2 margin) = core area,
+# rounded up to 5 nm so that the height stays on the manufacturing grid.
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# Die width W from (W - 2 margin)(1.6 W - 2 margin) = core target, rounded up to 5 nm so
-# that the height stays on the manufacturing grid
-set a 1.6
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_width [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 0.005) * 0.005}]
+set die_width 164.490
 set die_height [expr {1.6 * $die_width}]
 set core_lx $margin
 set core_ly $margin
@@ -57,10 +52,14 @@ source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 # Row 4 holds the check macros in A and B and two tags each in C and D.
 set column_x [dict create A 28.0 B 68.0 C 87.0 D 127.0]
 set column_orient [dict create A MY B R0 C MY D R0]
-set row_pitch 42.0
+# Stacked macros stand two M4 tracks apart. Abutted, the router met each upper macro's
+# rd_out[0] pin, 48 nm above its edge, against the obstruction of the macro below, which
+# as a wide shape needs 72 nm on M4 (run full-2, 18 markers).
+set macro_gap 0.096
+set row_pitch [expr {42.0 + $macro_gap}]
 set row4_y [expr {4 * $row_pitch}]
 set row4_height 44.0
-set tag_height 21.6
+set tag_pitch [expr {21.6 + $macro_gap}]
 
 proc place_in_column {inst column y} {
   global column_x column_orient core_lx core_ly site_width
@@ -83,7 +82,7 @@ foreach inst [$block getInsts] {
     place_in_column $inst [lindex {A B} $bank] $row4_y
   } elseif {$master eq "fakeram7_128x64" &&
       [regexp {^u_tag_array\.g_way\[(\d)\]\.u_tag_sram\.u_macro$} $name -> way]} {
-    place_in_column $inst [lindex {C C D D} $way] [expr {$row4_y + ($way % 2) * $tag_height}]
+    place_in_column $inst [lindex {C C D D} $way] [expr {$row4_y + ($way % 2) * $tag_pitch}]
   } else {
     error "floorplan: no place for macro $name ($master)"
   }
