@@ -400,7 +400,7 @@ set_max_fanout 24 [current_design]
 # Setup is worst at the slow corner and hold at the fast one. The hold margin covers the
 # step from placement estimates to extracted wires.
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_en
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement

@@ -33,7 +33,7 @@ set_max_fanout 24 [current_design]
 # Repair on global-route parasitics
 # Each repair is followed by legalization, and the global route follows the nets that moved.
 estimate_parasitics -global_routing
-repair_design
+repair_design_with_scan_en
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt

@@ -56,3 +56,13 @@ foreach {via resistance} $::env(KIT_VIA_RC) {
 }
 set_wire_rc -signal -resistance [lindex $::env(KIT_SIGNAL_RC) 0] -capacitance [lindex $::env(KIT_SIGNAL_RC) 1]
 set_wire_rc -clock -resistance [lindex $::env(KIT_CLOCK_RC) 0] -capacitance [lindex $::env(KIT_CLOCK_RC) 1]
+
+# Design repair with scan_en free
+# The functional SDC holds scan_en low, and repair leaves a constant net alone. Every stage
+# releases it for repair, because the tree builder's clock-gate copies join the scan enable
+# nets after placement (run full-2: 246 scan enable pins over the slew limit, up to 889 ps).
+proc repair_design_with_scan_en {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}

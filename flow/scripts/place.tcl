@@ -30,13 +30,8 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -pad_left 1 -pad_right 1
 
 # Electrical repair
-# scan_en is constant in functional mode, and repair leaves a constant net alone. It is
-# released for this step so that its 8,600 loads get a buffer tree that meets slew in
-# shift, and held at 0 again before setup repair.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_scan_en
 
 # Setup repair
 # Both corners are loaded, so setup is repaired where it is worst, at the slow one.
