@@ -99,12 +99,15 @@ channel, where their bank mux and SEC-DED corrector sit.
      - East strip
      - Valid and owner array and drain control, AXI slave at the south end.
 
-Rows 0 to 3 are 42 um high, exactly one 256x64 macro, so the macros of a
-column abut. Row *r* holds words 2r and 2r + 1. Row 4 is 44 um high and holds
+Rows 0 to 3 are 42.096 um high, one 256x64 macro and a gap of two M4 tracks
+(96 nm) above it. Abutted macros put each upper macro's ``rd_out[0]`` pin 48 nm
+from the obstruction of the macro below, and the kit wants 72 nm from so wide a
+shape on M4, which gave 18 routing markers in run full-2. Row *r* holds words
+2r and 2r + 1. Row 4 is 44 um high and holds
 the check macros in A and B and two 21.6 um tag macros stacked in C and D
-(43.2 um). The north band above row 4 is 43.2 um high in place-1 and holds the
+(43.296 um with the gap). The north band above row 4 is 43.2 um high in place-1 and holds the
 snoop pipeline and the signatures. For example, word 5 of bank 1 is in column D,
-row 2, at y = 84 um to 126 um from the core's south edge, and its pins face
+row 2, at y = 84.192 um to 126.192 um from the core's south edge, and its pins face
 channel CD.
 
 If a later netlist grows or shrinks the core, the columns keep their x offsets

@@ -810,6 +810,13 @@ The frozen netlist gives this outline, from the run full-1:
    * - Utilization after placement
      - 53.0%
 
-``floorplan.tcl`` still derives the outline from the netlist, so the frozen
-netlist gives exactly this die. A change of the netlist that moves the die is
-an RTL change and needs the same reason.
+The die width is now fixed in ``floorplan.tcl`` at the frozen 164.490 um, so a
+later netlist keeps this outline and shows its own utilization instead.
+
+One RTL change has been made since the freeze. Sign-off's ``rtl`` check in run
+full-2 failed 96 registers because synthesis had stored the six 32-bit error
+counters, an unpacked array, as three 64-bit words under other names. Commit
+a91ff3a declares the array packed, which keeps one register per counter bit
+under its RTL name and changes no function. Its netlist has 7,421 um² of cells
+after the scan swap, and 52.8% utilization after placement in the frozen
+outline (run place-3).

@@ -10,9 +10,10 @@ Tcl stages after it.
 
 <img src="runs/full-2/final.png" width="220" alt="routed TMOB, run full-2">
 
-The RTL is frozen at commit 065e1ed. The die is 164.490 x 263.184 um (1.6:1,
-long side west), sized for 52% utilization by the frozen netlist, as the block
-plan gives under RTL freeze.
+The RTL is frozen at commit 065e1ed, with one later change that sign-off's RTL
+check called for (a91ff3a, given in the block plan under RTL freeze). The die is
+164.490 x 263.184 um (1.6:1, long side west), sized for 52% utilization by the
+frozen netlist and fixed since.
 
 The design is **not signed off**. Run full-2 took the frozen netlist to GDS, and
 `make signoff` on it ended in SIGNOFF FAIL: 23 checks pass and 5 fail (slack,
@@ -54,7 +55,7 @@ The SRAMs are black boxes in both.
 |---|---|
 | `make test` | the landing test: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the early sign-off on the placed database, and the floorplan check with its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement, each redone when the content of its inputs changes |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, then the final database, parasitics, reports and GDS |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left and a timing repair on the extracted wires, then the final database, parasitics, reports and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, in `build/tmob/views` |
 | `make signoff` | rebuilds the block to GDS and runs `signoff run signoff/tmob.toml` and our own checks (scan shift through every chain, four-state reset check, SLVT share, floorplan targets) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
