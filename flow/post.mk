@@ -33,19 +33,13 @@ grt: $(TMOB_BUILD)/5_1_grt.odb
 export ROUTE_THREADS ?= 14
 $(eval $(call openroad_stage,5_route,route.tcl,$(TMOB_BUILD)/5_1_grt.odb,$(ROUTE_THREADS)))
 
-route: $(TMOB_BUILD)/5_3_route_timing.odb
+route: $(TMOB_BUILD)/5_2_route_repair.odb
 
 # Repair of the markers left at the router's pass cap
 $(eval $(call openroad_stage,5_2_route_repair,route_repair.tcl,$(TMOB_BUILD)/5_route.odb,$(ROUTE_THREADS)))
 
-# Timing repair on the routed block
-export ROUTE_SETUP_MARGIN ?= 10
-export ROUTE_HOLD_MARGIN ?= 5
-$(eval $(call openroad_stage,5_3_route_timing,route_timing.tcl,$(TMOB_BUILD)/5_2_route_repair.odb $(TMOB_FUNC_SDC) \
-  $(TIMING_SUMMARY),$(ROUTE_THREADS) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN)))
-
 # Final database, parasitics and reports
-$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/5_3_route_timing.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY) \
+$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/5_2_route_repair.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY) \
   $(TMOB_CLOCK_REPORT),))
 
 $(TMOB_BUILD)/6_final.v $(TMOB_BUILD)/6_final.def $(TMOB_BUILD)/6_final.sdc $(TMOB_BUILD)/6_final.spef \

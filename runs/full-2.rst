@@ -211,12 +211,49 @@ builder then copied clock gates onto the existing scan enable nets (one BUFx2
 drives 68 of them), and the later repairs ran with ``scan_en`` held. Every
 stage's design repair now releases it.
 
-``slack`` and ``clocks``. The routed block had no repair of its own. A new stage
-after the route repair extracts the routed wires, repairs slew (with
-``scan_en`` released), puts a buffer beside register clock pins over 58 ps at
-the slow corner (67.2 ps at TT here came with 73 ps at SS), repairs setup and
-hold, and routes only the nets of changed cells again. The clock skew behind
-the setup and hold misses itself is left for a change to the tree.
+``slack`` and ``clocks``. The routed block had no timing repair of its own. We
+tried one as a stage after the route repair, on a copy of this database: extract
+the routed wires, read them at both corners, repair slew, buffer register
+clock pins over 58 ps at SS, repair setup and hold with a 10 ps margin, and
+route the nets of changed cells again. It failed, and it is not in the flow:
+
+- Repair needs the global router's state for the nets it changes. Without it,
+  ``repair_timing`` stopped with ``[ERROR RSZ-0074] Failed to build tree from
+  global routes for pin 'place14096/Y' and net 'net14095'``. Placement
+  estimates next to the extracted values gave ``[ERROR EST-0104] inconsistent
+  parasitics state``.
+- With a fresh global route in the session, repair ran on wire-load models for
+  the changed nets (``[WARNING EST-0027] no estimated parasitics. Using wire
+  load models``) and reported -33.0 ps going to +9.8 ps with only 58 cells
+  resized and 40 hold buffers, which we do not believe. The detailed route that
+  followed stood at 872,621 markers at 40% of its first pass and was stopped.
+  We have not found why; the fresh guides laid over the existing wires are the
+  likely cause.
+
+The next run repairs instead at global route with a margin for the 33 ps that
+extraction cost here, and looks at the signature banks' early clock in the
+tree, which is behind both the setup and the hold misses. The one clock pin
+over the slew limit is a leaf wire of a skid-register clock gate.
+
+After the run (place-3)
+-----------------------
+
+The RTL change for ``rtl``, the macro gap and fixed die width for ``routing``,
+and the ``scan_en`` release for ``electrical`` were run from synthesis through
+placement (run place-3, RTL a91ff3a):
+
+.. code-block:: text
+
+   floorplan: cells 7421 um2, macros 14085 um2, core 41428 um2 for 52% utilization
+   floorplan: die 164.490 x 263.184 um, core 160.164 x 258.660 um
+   slow setup WNS 0.5 ps  TNS 0.0 ps  hold WNS 10.7 ps
+   fast setup WNS 130.3 ps  TNS 0.0 ps  hold WNS -15.3 ps
+   utilization 52.8% (cells, taps and macros over the core)
+
+On that netlist, placed without the gap and with the die from its own area,
+``signoff run --only rtl,equiv`` passed both (7 of 7 and 6 of 6 items), with
+2,635 of 27,050 compare points resting on 20,000 random cycles rather than a
+proof.
 
 Not run or not checked
 ----------------------
@@ -224,4 +261,8 @@ Not run or not checked
 - The fixes above have not been through a routed run. The next full run starts
   from synthesis, because the RTL declaration changed.
 - The ``record`` check compared nothing: this run wrote ``runs/signoff.csv``.
-- No hand-off views were written from this database.
+- ``make views`` wrote the hand-off views from this database afterwards (GDS,
+  abstract LEF, netlist, SPEF, SDC, and Liberty at SS and FF from one session
+  each). In them, ``snoop_rsp_valid`` leaves the block 485 ps after the clock at
+  SS and 286 ps at FF, for the smallest load and slew. The views carry the
+  misses above, so they are not for integration.

@@ -99,3 +99,23 @@ that figure.
      - 18
      - 8,484
      - full-2.rst
+   * - route-timing-1
+     - 065e1ed
+     - trial of timing repair on the full-2 database, stopped in the reroute
+     - -
+     - -
+     - -
+     - -
+     - 872,621 at the stop
+     - -
+     - full-2.rst
+   * - place-3
+     - a91ff3a
+     - placement, with the macro gap and fixed die
+     - +0.5
+     - 0
+     - -15.3 (before the tree)
+     - 0 (estimate)
+     - -
+     - 7,579
+     - full-2.rst

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF, abstract, parasitics, timing and static drop
 
-set database $::env(TMOB_BUILD)/5_3_route_timing.odb
+set database $::env(TMOB_BUILD)/5_2_route_repair.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set block [ord::get_db_block]

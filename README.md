@@ -19,9 +19,9 @@ The design is **not signed off**. Run full-2 took the frozen netlist to GDS, and
 `make signoff` on it ended in SIGNOFF FAIL: 23 checks pass and 5 fail (slack,
 electrical, clocks, routing and rtl), while our own scan shift, reset, SLVT and
 floorplan checks pass. Each miss stands in `signoff/pending` with its figure.
-Fixes for the routing, rtl and electrical misses, and a timing repair stage on
-the routed block, landed after that run and have been run only as far as
-placement or in a trial; runs/full-2.rst gives each.
+Fixes for the routing, rtl and electrical misses landed after that run and have
+been run only as far as placement. A trial of timing repair on the routed block
+failed. runs/full-2.rst gives each.
 
 ## Targets
 
@@ -55,7 +55,7 @@ The SRAMs are black boxes in both.
 |---|---|
 | `make test` | the landing test: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the early sign-off on the placed database, and the floorplan check with its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement, each redone when the content of its inputs changes |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left and a timing repair on the extracted wires, then the final database, parasitics, reports and GDS |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left then the final database, parasitics, reports and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, in `build/tmob/views` |
 | `make signoff` | rebuilds the block to GDS and runs `signoff run signoff/tmob.toml` and our own checks (scan shift through every chain, four-state reset check, SLVT share, floorplan targets) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
