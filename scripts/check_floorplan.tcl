@@ -52,6 +52,8 @@ if {abs($utilization - 52.0) > 3.0} {
 # Data word w of bank b sits in row w/2, in column A or B for even words and C or D for
 # odd ones. Row 4 holds the check macros in A and B and the tags in C and D. Columns A
 # and C are mirrored (MY) so that the pins on the macro's drawn west edge face east.
+# A row is one 42 um macro and a gap of two M4 tracks.
+set row_pitch 42.096
 set column_orient [dict create A MY B R0 C MY D R0]
 set expected {}
 for {set bank 0} {$bank < 2} {incr bank} {
@@ -81,8 +83,8 @@ foreach inst $macros {
     miss "macros: $name in column $column is [$inst getOrient], not [dict get $column_orient $column]"
   }
   dict lappend column_left $column [um [$box xMin]]
-  set row_bottom [expr {$core_ly + 42.0 * $row}]
-  set row_top [expr {$row == 4 ? $row_bottom + 44.0 : $row_bottom + 42.0}]
+  set row_bottom [expr {$core_ly + $row_pitch * $row}]
+  set row_top [expr {$row == 4 ? $row_bottom + 44.0 : $row_bottom + $row_pitch}]
   if {[um [$box yMin]] < $row_bottom - 0.001 || [um [$box yMax]] > $row_top + 0.001} {
     miss [format "macros: %s lies at y %.3f to %.3f, outside row %d (%.3f to %.3f)" \
       $name [um [$box yMin]] [um [$box yMax]] $row $row_bottom $row_top]
@@ -171,7 +173,7 @@ foreach bterm [$block getBTerms] {
     set word [expr {$kind eq "data" ? $bit / 64 : $bit / 8}]
     set row [expr {$word / 2}]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y < $core_ly + 42.0 * $row || $y > $core_ly + 42.0 * ($row + 1)} {
+    if {$y < $core_ly + $row_pitch * $row || $y > $core_ly + $row_pitch * ($row + 1)} {
       miss [format "pins: %s (word %d) at y %.2f is outside row %d" $name $word $y $row]
     }
   }
