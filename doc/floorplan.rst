@@ -141,7 +141,7 @@ Each group of pins is spread evenly over its stretch of edge, in bit order, by
      - Layers
    * - West
      - Data and check bytes of words 2r and 2r + 1, spill and drain
-     - Row *r*, 42 um each
+     - Row *r*, 42.096 um each
      - M4
    * - West
      - Other ``l2_*`` and ``rst_n``

@@ -629,11 +629,12 @@ Columns and rows
      - Valid and owner array and drain control beside the tags, AXI slave at
        the south end.
 
-Rows 0 to 3 are 42 um high and row 4 is 44 um, counted from the south edge.
+Rows 0 to 3 are 42.096 um high (a macro and two M4 tracks, so that stacked
+macros never abut) and row 4 is 44 um, counted from the south edge.
 In row *r* of rows 0 to 3, columns A and B hold word 2r of banks 0 and 1, and
 columns C and D hold word 2r + 1. In row 4, columns A and B hold the two check
-macros, and columns C and D hold two tag macros each, stacked to 43.2 um (design
-review finding 11). The north band above row 4, the remaining 45 um, holds the
+macros, and columns C and D hold two tag macros each, stacked to 43.296 um
+(design review finding 11). The north band above row 4, the remaining 45 um, holds the
 snoop pipeline and the signatures next to the tags.
 
 The macro pins lie on the west side of each macro. Mirroring columns A and C
