@@ -6,7 +6,7 @@ ENDPOINT_SLACKS := $(FLOW_SCRIPTS)/endpoint_slacks.tcl
 REPORTS := $(TMOB_BUILD)/reports
 VIEWS := $(TMOB_BUILD)/views
 
-.PHONY: stitch cts grt route final views clock-report-selftest
+.PHONY: stitch cts grt route timing-eco final views clock-report-selftest
 
 # Scan chains and port buffers
 $(eval $(call openroad_stage,3_1_stitch,scan_stitch.tcl,$(TMOB_BUILD)/3_place.odb $(TMOB_FUNC_SDC),))
@@ -41,9 +41,27 @@ route: $(TMOB_BUILD)/5_2_route_repair.odb
 # Repair of the markers left at the router's pass cap
 $(eval $(call openroad_stage,5_2_route_repair,route_repair.tcl,$(TMOB_BUILD)/5_route.odb,$(ROUTE_THREADS)))
 
+# Timing repair on the routed block
+# Setup, hold, slew and register clock pins on extracted parasitics, then a route of only the
+# nets that changed. The setup margin covers the step from the resizer's figures on the
+# changed nets to their extracted wires. The kit-update ECO runs the same stage on the frozen
+# block with its own name, input and edits.
+export ECO_STAGE ?= 5_3_timing_eco
+export ECO_INPUT ?= $(TMOB_BUILD)/5_2_route_repair.odb
+export ECO_EDIT_SCRIPT ?=
+export TIMING_ECO_SETUP_MARGIN ?= 5
+export TIMING_ECO_HOLD_MARGIN ?= 5
+export TIMING_ECO_CLOCK_SLEW ?= 60
+export KIT_RCX_RULES ?= $(KIT_DIR)/rcx_patterns.rules
+$(eval $(call openroad_stage,$(ECO_STAGE),timing_eco.tcl,$(ECO_INPUT) $(ECO_EDIT_SCRIPT) $(KIT_RCX_RULES) \
+  $(TMOB_FUNC_SDC) $(TIMING_SUMMARY),\
+  $(ROUTE_THREADS) $(TIMING_ECO_SETUP_MARGIN) $(TIMING_ECO_HOLD_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
+
+timing-eco: $(TMOB_BUILD)/$(ECO_STAGE).odb
+
 # Final database, parasitics and reports
-$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/5_2_route_repair.odb $(TMOB_FUNC_SDC) $(TIMING_SUMMARY) $(ENDPOINT_SLACKS) \
-  $(TMOB_CLOCK_REPORT),))
+$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/$(ECO_STAGE).odb $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) \
+  $(TIMING_SUMMARY) $(ENDPOINT_SLACKS) $(TMOB_CLOCK_REPORT),))
 
 $(TMOB_BUILD)/6_final.v $(TMOB_BUILD)/6_final.def $(TMOB_BUILD)/6_final.sdc $(TMOB_BUILD)/6_final.spef \
   $(TMOB_BUILD)/6_final.lef: $(TMOB_BUILD)/6_final.odb ;

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF, abstract, parasitics, timing and static drop
 
-set database $::env(TMOB_BUILD)/5_2_route_repair.odb
+set database $::env(TMOB_BUILD)/$::env(ECO_STAGE).odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set block [ord::get_db_block]
@@ -25,7 +25,7 @@ write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 # Parasitics
 # The kit has one set of extraction rules, so the same SPEF is read at both corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef

@@ -4,16 +4,23 @@ set build $::env(TMOB_BUILD)
 set reports $build/reports
 set session_start [clock seconds]
 
+# The stage's name, its input and an optional script of edits come from the Makefile, so that
+# the kit-update ECO runs the same steps on the frozen block.
 # TIMING_ECO_FROM_PLACED=1 starts from the repaired database that the stage writes ahead of its
 # detailed route, and so runs the route and the checks after it again without the repair.
+set eco_name $::env(ECO_STAGE)
 set from_placed [expr {[info exists ::env(TIMING_ECO_FROM_PLACED)] && $::env(TIMING_ECO_FROM_PLACED)}]
-set database $build/[expr {$from_placed ? "5_3_timing_eco_placed.odb" : "5_2_route_repair.odb"}]
+set database [expr {$from_placed ? "$build/${eco_name}_placed.odb" : $::env(ECO_INPUT)}]
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set clock_slew_limit [expr {[info exists ::env(TIMING_ECO_CLOCK_SLEW)] ? $::env(TIMING_ECO_CLOCK_SLEW) : 55}]
+# Register clock pin slew limit at the slow corner
+# Sign-off's limit is 60 ps at the typical corner. On run full-4's leaves, whose slew the wire
+# sets, the slow corner read 1.09 times the typical one (85.9 against 79.1 ps), so 60 ps at the
+# slow corner stands for about 55 ps at the typical one.
+set clock_slew_limit $::env(TIMING_ECO_CLOCK_SLEW)
 
 # Parasitics and constraints
 # Extraction rewrites the wire of every net in the database and drops the router's patches,
@@ -24,7 +31,7 @@ proc read_parasitics {database spef} {
     "set_thread_count $::env(NUM_CORES)" \
     "read_db $database" \
     "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules" \
+    "extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)" \
     "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
   read_spef -corner slow $spef
   read_spef -corner fast $spef
@@ -102,7 +109,7 @@ if {!$from_placed} {
   # The fillers leave room for new and resized cells, and go back after the route.
   remove_fillers
 
-  set before_spef $build/5_3_timing_eco_before.spef
+  set before_spef $build/${eco_name}_before.spef
   read_parasitics $database $before_spef
   set before [figures]
   dict for {name value} $before {
@@ -113,65 +120,116 @@ if {!$from_placed} {
   set pins_before [net_pins $block]
 
   # Global routes
-  # Changed nets get global-route estimates (routes loaded from the guides), the rest keep the SPEF.
+  # The global router takes up the routed block's guides, so that -end_incremental routes only
+  # the nets that lose their wires below.
   if {![grt::have_routes]} {
     error "timing_eco: $database has no global route guides"
   }
   global_route -start_incremental
 
-  # SRAM budget for repair, as at placement
+  # Edits ahead of repair
+  if {$::env(ECO_EDIT_SCRIPT) ne ""} {
+    source $::env(ECO_EDIT_SCRIPT)
+  }
+
+  # SRAMs at the sign-off derate
+  # The placement budget (1.40) would make repair chase read paths that sign-off passes, and
+  # every cell it touches here is a routed cell changed; the read margin stays a plan figure.
   set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
-  set_timing_derate -cell_delay -late 1.40 $sram_cells
-  set_timing_derate -cell_check -late 1.40 $sram_cells
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+  set_timing_derate -cell_check -late 1.10 $sram_cells
+
+  # Register clock pins
+  # A leaf whose register clock pins are over the limit is split in two: its loads are halved
+  # across the longer side of their box, the half nearer the buffer stays, and a copy of the
+  # buffer on the same parent net drives the other half from its centre. In run full-4 the
+  # three worst leaves each drove nine flops over up to 105 um of wire, whose resistance set
+  # the slew; a larger buffer leaves that part as it is. Both halves keep one buffer stage, so
+  # the insertion delay stays close to that of the other leaves. A leaf left over the limit
+  # after its split is reported.
+  set late_leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_slew $pin] <= $clock_slew_limit} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "timing_eco: clock pin [get_full_name $pin] over $clock_slew_limit ps has no single driving pin, left as it is"
+      continue
+    }
+    dict lappend late_leaves $net $pin
+  }
+  set split_count 0
+  dict for {net pins} $late_leaves {
+    set leaf [sta::sta_to_db_net $net]
+    set driver_pin [get_pins -of_objects $net -filter "direction == output"]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} {
+      puts "timing_eco: leaf [$leaf getName] is driven by [$driver getName] [$master getName], not a buffer, left as it is"
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_slew $pin}]]
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    set loads {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    lassign [$driver getLocation] driver_x driver_y
+    set centres {}
+    foreach group $groups {
+      set cx [expr {round(double([::tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 1}]]) / [llength $group])}]
+      set cy [expr {round(double([::tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 2}]]) / [llength $group])}]
+      lappend centres [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+    }
+    set moved [expr {[lindex $centres 0 2] <= [lindex $centres 1 2] ? 1 : 0}]
+    lassign [lindex $centres $moved] cx cy
+    set clone_name [$driver getName]_split
+    set clone [odb::dbInst_create $block $master $clone_name]
+    set branch [odb::dbNet_create $block [$leaf getName]_split]
+    $branch setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+      $branch setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    $clone setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $parent
+    [$clone findITerm Y] connect $branch
+    foreach load [lindex $groups $moved] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split_count
+    puts [format "timing_eco: leaf %s split, %d of its %d loads to %s at %.2f %.2f um (worst clock pin before %.1f ps)" \
+      [$leaf getName] [llength [lindex $groups $moved]] [llength $loads] $clone_name \
+      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $worst]
+  }
+  puts "timing_eco: $split_count clock leaves split"
 
   # Setup, sizing before buffering
   # The margin covers the step from global-route estimates on the changed nets to their
   # extracted wires.
-  set setup_margin [expr {[info exists ::env(TIMING_ECO_SETUP_MARGIN)] ? $::env(TIMING_ECO_SETUP_MARGIN) : 5}]
+  set setup_margin $::env(TIMING_ECO_SETUP_MARGIN)
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
   # Hold at both corners
-  set hold_margin [expr {[info exists ::env(TIMING_ECO_HOLD_MARGIN)] ? $::env(TIMING_ECO_HOLD_MARGIN) : 5}]
+  set hold_margin $::env(TIMING_ECO_HOLD_MARGIN)
   repair_timing -hold -hold_margin $hold_margin
 
   # Slew and capacitance
   repair_design_with_scan_en
-
-  # Register clock pins
-  # A buffer that leaves a register clock pin over the limit at the slow corner is upsized one
-  # step at a time until its pins are within it. A pin behind a clock gate, or one that even
-  # the largest buffer leaves over the limit, is only reported and its buffer stays as it was.
-  set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
-  set late_pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[clock_slew $pin] <= $clock_slew_limit} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set name [expr {[llength $driver] ? [get_full_name [get_cells -of_objects $driver]] : "port"}]
-    dict lappend late_pins $name $pin
-  }
-  dict for {name pins} $late_pins {
-    set master [expr {$name eq "port" ? "" : [get_property [get_cells $name] ref_name]}]
-    if {![regexp {^BUFx(\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]
-        || [lsearch -exact $buffer_sizes $size] == [llength $buffer_sizes] - 1} {
-      puts "timing_eco: [llength $pins] register clock pins over $clock_slew_limit ps behind $name $master, left as they are"
-      continue
-    }
-    foreach bigger [lrange $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}] end] {
-      replace_cell $name BUFx${bigger}_ASAP7_75t_$flavour
-      set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_slew $pin}]]
-      if {$worst <= $clock_slew_limit} break
-    }
-    if {$worst > $clock_slew_limit} {
-      replace_cell $name $master
-      puts [format "timing_eco: %d register clock pins behind %s %s left over %s ps, %.1f ps at the largest size" \
-        [llength $pins] $name $master $clock_slew_limit $worst]
-      continue
-    }
-    puts [format "timing_eco: %s from %s to %s, worst of its %d late register clock pins now %.1f ps" \
-      $name $master [get_property [get_cells $name] ref_name] [llength $pins] $worst]
-  }
 
   # Legalization of new and changed cells
   # Every cell that repair left as it was is locked, so that only the others move.
@@ -213,7 +271,7 @@ if {!$from_placed} {
     }
   }
 
-  set file [open $reports/5_3_timing_eco_changes.rpt w]
+  set file [open $reports/${eco_name}_changes.rpt w]
   puts $file "# change, instance, then master, place in um and orientation before and after"
   foreach kind {added removed resized moved} {
     foreach name [dict get $changes $kind] {
@@ -249,20 +307,20 @@ if {!$from_placed} {
   global_route -end_incremental
   puts "timing_eco: [dict size $nets] nets lose their wires"
 
-  write_db $build/5_3_timing_eco_placed.odb
+  write_db $build/${eco_name}_placed.odb
   set record $before
   foreach kind {added removed resized moved} {
     dict set record "cells $kind" [llength [dict get $changes $kind]]
   }
   dict set record "repair s" [expr {[clock seconds] - $session_start}]
-  set file [open $reports/5_3_timing_eco_repair.rpt w]
+  set file [open $reports/${eco_name}_repair.rpt w]
   dict for {name value} $record {
     puts $file [list $name $value]
   }
   close $file
 }
 
-set file [open $reports/5_3_timing_eco_repair.rpt]
+set file [open $reports/${eco_name}_repair.rpt]
 set record [read $file]
 close $file
 set phase_start [expr {$from_placed ? $session_start : [clock seconds]}]
@@ -303,7 +361,7 @@ if {$gcell_scale > 1} {
 }
 
 set attempt 1
-while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/5_3_timing_eco_drc.rpt \
+while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/${eco_name}_drc.rpt \
                  -droute_end_iter 10 -verbose 1]} message]} {
   set stuck {}
   foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
@@ -333,7 +391,7 @@ check_placement -verbose
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this must stay empty.
-set antenna_nets [check_antennas -report_file $reports/5_3_timing_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $reports/${eco_name}_antennas.rpt]
 if {$antenna_nets} {
   error "timing_eco: $antenna_nets nets break the antenna rules"
 }
@@ -352,14 +410,14 @@ if {$floating} {
   error "timing_eco: $floating supply pins are on no net"
 }
 
-write_db $build/5_3_timing_eco.odb
+write_db $build/${eco_name}.odb
 
 # Markers
 set markers {}
-if {[file exists $reports/5_3_timing_eco_drc.rpt]} {
+if {[file exists $reports/${eco_name}_drc.rpt]} {
   set type ""
   set srcs ""
-  foreach line [split [exec cat $reports/5_3_timing_eco_drc.rpt] "\n"] {
+  foreach line [split [exec cat $reports/${eco_name}_drc.rpt] "\n"] {
     if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} continue
     if {[regexp {^\s*srcs:\s*(.*\S)} $line -> srcs]} continue
     if {[regexp {^\s*bbox = (.*\S)} $line -> box]} {
@@ -372,12 +430,12 @@ foreach marker $markers {
 }
 
 # Timing after the route
-read_parasitics $build/5_3_timing_eco.odb $build/5_3_timing_eco.spef
+read_parasitics $build/${eco_name}.odb $build/${eco_name}.spef
 set after [figures]
-set stage 5_3_timing_eco
+set stage $eco_name
 source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 
-set summary [open $reports/5_3_timing_eco_summary.rpt a]
+set summary [open $reports/${eco_name}_summary.rpt a]
 puts $summary [format "%-40s %10s %10s" "timing repair on the routed block" before after]
 dict for {name value} $after {
   puts $summary [format "%-40s %10s %10s" $name [dict get $record $name] $value]
@@ -394,4 +452,4 @@ puts $summary [format "run time %d s: repair %d s, detailed route %d s" \
   [expr {[dict get $record "repair s"] + [clock seconds] - $phase_start}] [dict get $record "repair s"] \
   $route_seconds]
 close $summary
-puts [exec cat $reports/5_3_timing_eco_summary.rpt]
+puts [exec cat $reports/${eco_name}_summary.rpt]
