@@ -216,6 +216,15 @@ if {!$from_placed} {
   }
   puts "timing_eco: $split_count clock leaves split"
 
+  # Parasitics from the global route
+  # After an edit script that changes much of the block (ECO_PARASITICS=global_route), every
+  # net takes the global router's estimate for the repair, as at the global-route stage, and
+  # the resizer routes its own changes. The incremental route starts again for legalization.
+  if {$::env(ECO_PARASITICS) eq "global_route"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+
   # Setup, sizing before buffering
   # The margin covers the step from global-route estimates on the changed nets to their
   # extracted wires.
@@ -232,6 +241,9 @@ if {!$from_placed} {
   repair_design_with_scan_en
 
   # Legalization of new and changed cells
+  if {$::env(ECO_PARASITICS) eq "global_route"} {
+    global_route -start_incremental
+  }
   # Every cell that repair left as it was is locked, so that only the others move.
   set locked {}
   foreach inst [$block getInsts] {
@@ -290,7 +302,8 @@ if {!$from_placed} {
       dict set nets $name 1
     }
   }
-  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+  set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+  foreach name $changed {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [dict exists $pins_after [$net getName]]} {
@@ -298,8 +311,53 @@ if {!$from_placed} {
       }
     }
   }
+
+  # Neighbours of changed cells
+  # A pin beside a new or moved cell can lose every access point that its old wire used, and
+  # the router then stops with DRT-1231 after its first pass (run full-4, u_drain.out_q[640]
+  # SE, 30 minutes in). The nets on the cells that abut a changed cell in its row are routed
+  # again too, apart from clock trunks with a non-default rule.
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    for {set bucket [expr {[$box xMin] / 2000}]} {$bucket <= [$box xMax] / 2000} {incr bucket} {
+      dict lappend buckets "[$box yMin] $bucket" $inst
+    }
+  }
+  set neighbour_nets 0
+  foreach name $changed {
+    set box [[$block findInst $name] getBBox]
+    set left [expr {[$box xMin] - 1}]
+    set right [expr {[$box xMax] + 1}]
+    for {set bucket [expr {$left / 2000}]} {$bucket <= $right / 2000} {incr bucket} {
+      if {![dict exists $buckets "[$box yMin] $bucket"]} continue
+      foreach other [dict get $buckets "[$box yMin] $bucket"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $left || [$other_box xMin] > $right} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+          if {![dict exists $pins_after [$net getName]] || [dict exists $nets [$net getName]]} continue
+          dict set nets [$net getName] 1
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+  puts "timing_eco: $neighbour_nets nets on cells beside changed ones"
+
+  # Clock trunks
+  # A rerouted net keeps no non-default rule. Routed again with one among the wires that stay,
+  # each trunk of run full-4's three split leaves left 500 to 950 router markers after the first
+  # pass, against none for the default rule.
   foreach name [dict keys $nets] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts "timing_eco: $name routed again without its rule [[$net getNonDefaultRule] getName]"
+      $net setNonDefaultRule NULL
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
