@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/post.mk
 include flow/signoff.mk
 include flow/eco_kit.mk
+include flow/eco.mk
 
 .PHONY: test function early model signoff
 

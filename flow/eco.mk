@@ -1,0 +1,30 @@
+# Kit-update ECO on the frozen block
+# The frozen block's final database goes through the timing repair stage again under the
+# updated kit, with the banned cells swapped first, in a build folder of its own.
+
+ECO_BUILD := $(abspath $(TMOB_BUILD)/../tmob_eco)
+KIT_SWAP_MAP := $(KIT_UPDATE)/swap_map.tcl
+
+.PHONY: eco kit-swap-map kit-swap-check
+
+$(KIT_SWAP_MAP): $(FLOW_ROOT)/scripts/kit_swap_map.py $(FLOW_ROOT)/scripts/kit_update.py $(KIT_UPDATE_FILES)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $< --kit-update $(KIT_UPDATE) $@
+
+kit-swap-map: $(KIT_SWAP_MAP)
+
+# Each entry must equal its banned master over every input row, and the check must fail on
+# a copy of the map with two pins of one entry swapped.
+kit-swap-check: $(KIT_SWAP_MAP)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(FLOW_ROOT)/scripts/kit_swap_check.py --kit-update $(KIT_UPDATE) $<
+	if FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(FLOW_ROOT)/scripts/kit_swap_check.py --kit-update $(KIT_UPDATE) \
+	  --corrupt OA211x2_ASAP7_75t_R $< > $(KIT_UPDATE)/kit_swap_check_selftest.log 2>&1; then \
+	  cat $(KIT_UPDATE)/kit_swap_check_selftest.log; echo "kit-swap-check: FAIL, the corrupted map passed"; exit 1; fi
+	grep "^FAIL OA211x2_ASAP7_75t_R" $(KIT_UPDATE)/kit_swap_check_selftest.log
+
+ECO_MAKE = $(MAKE) --no-print-directory TMOB_BUILD=$(ECO_BUILD) KIT_MK=$(KIT_UPDATE)/kit.mk \
+  ECO_STAGE=5_4_kit_eco ECO_INPUT=$(TMOB_BUILD)/6_final.odb ECO_EDIT_SCRIPT=$(FLOW_SCRIPTS)/kit_swap.tcl \
+  KIT_SWAP_MAP=$(KIT_SWAP_MAP) KIT_SWAP_REPORT=$(ECO_BUILD)/reports/5_4_kit_swap.rpt \
+  KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt
+
+eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP)
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.png
