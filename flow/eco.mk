@@ -5,7 +5,7 @@
 ECO_BUILD := $(abspath $(TMOB_BUILD)/../tmob_eco)
 KIT_SWAP_MAP := $(KIT_UPDATE)/swap_map.tcl
 
-.PHONY: eco kit-swap-map kit-swap-check
+.PHONY: eco eco-views kit-swap-map kit-swap-check
 
 $(KIT_SWAP_MAP): $(FLOW_ROOT)/scripts/kit_swap_map.py $(FLOW_ROOT)/scripts/kit_update.py $(KIT_UPDATE_FILES)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $< --kit-update $(KIT_UPDATE) $@
@@ -21,10 +21,17 @@ kit-swap-check: $(KIT_SWAP_MAP)
 	  cat $(KIT_UPDATE)/kit_swap_check_selftest.log; echo "kit-swap-check: FAIL, the corrupted map passed"; exit 1; fi
 	grep "^FAIL OA211x2_ASAP7_75t_R" $(KIT_UPDATE)/kit_swap_check_selftest.log
 
+# The swap changes about half the nets, so the repair takes global-route parasitics with the
+# global-route stage's setup margin.
 ECO_MAKE = $(MAKE) --no-print-directory TMOB_BUILD=$(ECO_BUILD) KIT_MK=$(KIT_UPDATE)/kit.mk \
-  ECO_STAGE=5_4_kit_eco ECO_INPUT=$(TMOB_BUILD)/6_final.odb ECO_EDIT_SCRIPT=$(FLOW_SCRIPTS)/kit_swap.tcl \
+  ECO_STAGE=5_4_kit_eco ECO_INPUT=$(TMOB_BUILD)/6_final.odb ECO_EDIT_SCRIPT=$(FLOW_SCRIPTS)/kit_eco_edits.tcl \
+  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=10 \
   KIT_SWAP_MAP=$(KIT_SWAP_MAP) KIT_SWAP_REPORT=$(ECO_BUILD)/reports/5_4_kit_swap.rpt \
-  KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt
+  KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt \
+  ECO_EDIT_INPUTS="$(FLOW_SCRIPTS)/kit_swap.tcl $(KIT_SWAP_MAP) $(KIT_UPDATE)/banned_cells.txt"
 
 eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP)
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.png
+
+eco-views: eco
+	$(ECO_MAKE) views

@@ -49,12 +49,13 @@ $(eval $(call openroad_stage,5_2_route_repair,route_repair.tcl,$(TMOB_BUILD)/5_r
 export ECO_STAGE ?= 5_3_timing_eco
 export ECO_INPUT ?= $(TMOB_BUILD)/5_2_route_repair.odb
 export ECO_EDIT_SCRIPT ?=
+ECO_EDIT_INPUTS ?=
 export ECO_PARASITICS ?= spef
 export TIMING_ECO_SETUP_MARGIN ?= 5
 export TIMING_ECO_HOLD_MARGIN ?= 5
 export TIMING_ECO_CLOCK_SLEW ?= 60
 export KIT_RCX_RULES ?= $(KIT_DIR)/rcx_patterns.rules
-$(eval $(call openroad_stage,$(ECO_STAGE),timing_eco.tcl,$(ECO_INPUT) $(ECO_EDIT_SCRIPT) $(KIT_RCX_RULES) \
+$(eval $(call openroad_stage,$(ECO_STAGE),timing_eco.tcl,$(ECO_INPUT) $(ECO_EDIT_SCRIPT) $(ECO_EDIT_INPUTS) $(KIT_RCX_RULES) \
   $(TMOB_FUNC_SDC) $(TIMING_SUMMARY),\
   $(ROUTE_THREADS) $(ECO_PARASITICS) $(TIMING_ECO_SETUP_MARGIN) $(TIMING_ECO_HOLD_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
 

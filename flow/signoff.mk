@@ -1,7 +1,6 @@
 # Sign-off: the signoff command on the final database and our own checks beside it
 
 SCAN_CHAINS := $(TMOB_BUILD)/reports/scan_chains.txt
-SIGNOFF_SUMMARY := $(TMOB_BUILD)/reports/signoff_summary.txt
 
 .PHONY: signoff scan-sim reset-xcheck vt-share scan-sim-selftest reset-xcheck-selftest vt-share-selftest
 
@@ -54,31 +53,47 @@ vt-share-selftest: $(TMOB_BUILD)/6_final.odb
 	grep "^vt_share: FAIL" $(TMOB_BUILD)/vt_share_selftest.log
 	@echo "vt-share-selftest: PASS"
 
-# Full sign-off from the GDS
-# Every step runs even after one fails, so that the summary shows all of them. The design
-# is signed off only when the command says SIGNOFF PASS and each own check passes.
+# Full sign-off from the GDS, at both levels
+# Every step runs even after one fails, so that the summary shows all of them. A level is
+# signed off only when the command says SIGNOFF PASS and each own check passes.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
-# with the run's record.
+# with the run's record. The reset check reads the RTL and the floorplan check the placed
+# database, which the ECO leaves as they are, so they run at the first level only.
 SIGNOFF_FLAGS ?=
-signoff: final
-	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) $(TMOB_BUILD)/logs
-	@set -o pipefail; failed=0; : > $(SIGNOFF_SUMMARY); \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(TMOB_BUILD)/logs/signoff.log; \
-	verdict=$$(tail -n 1 $(TMOB_BUILD)/logs/signoff.log); \
-	echo "signoff run: $$verdict" >> $(SIGNOFF_SUMMARY); \
+
+# Level: name, configuration, build folder, further own steps
+define signoff_level
+	@mkdir -p $(3)/reports $(3)/logs
+	@set -o pipefail; failed=0; summary=$(3)/reports/signoff_summary.txt; : > $$summary; \
+	$(SIGNOFF) run $(2) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(3)/logs/signoff.log; \
+	verdict=$$(tail -n 1 $(3)/logs/signoff.log); \
+	echo "signoff run: $$verdict" >> $$summary; \
 	case $$verdict in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	step() { \
 	  local name=$$1; shift; \
-	  if "$$@" 2>&1 | tee $(TMOB_BUILD)/logs/$$name.log; then \
-	    echo "$$name: PASS" >> $(SIGNOFF_SUMMARY); \
+	  if "$$@" 2>&1 | tee $(3)/logs/$$name.log; then \
+	    echo "$$name: PASS" >> $$summary; \
 	  else \
-	    echo "$$name: FAIL, see $(TMOB_BUILD)/logs/$$name.log" >> $(SIGNOFF_SUMMARY); failed=1; \
+	    echo "$$name: FAIL, see $(3)/logs/$$name.log" >> $$summary; failed=1; \
 	  fi; \
 	}; \
-	step scan-sim $(SCAN_SIM); \
-	step reset-xcheck $(RESET_XCHECK); \
-	step vt-share $(VT_SHARE); \
-	step floorplan env CHECK_DATABASE=$(TMOB_BUILD)/3_place.odb $(CHECK_FLOORPLAN); \
-	echo; cat $(SIGNOFF_SUMMARY); \
-	if [ $$failed -ne 0 ]; then echo "not signed off"; exit 1; fi; \
-	echo "signed off"
+	step scan-sim $(FLOW_ROOT)/scripts/scan_shift.sh --work $(3)/scan_shift $(3)/6_final.v $(SCAN_CHAINS); \
+	step vt-share env VT_DATABASE=$(3)/6_final.odb $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/vt_share.tcl; \
+	$(4) \
+	echo; echo "$(1):"; cat $$summary; \
+	if [ $$failed -ne 0 ]; then echo "$(1): not signed off"; exit 1; fi; \
+	echo "$(1): signed off"
+endef
+
+.PHONY: signoff-tmob signoff-eco
+
+signoff-tmob: final
+	$(call signoff_level,tmob,$(CONFIG),$(TMOB_BUILD),\
+	  step reset-xcheck $(RESET_XCHECK); step floorplan env CHECK_DATABASE=$(TMOB_BUILD)/3_place.odb $(CHECK_FLOORPLAN);)
+
+signoff-eco: eco
+	$(call signoff_level,tmob_eco,signoff/tmob_eco.toml,$(ECO_BUILD),\
+	  step check-banned $(CHECK_BANNED) $(ECO_BUILD)/6_final.v $(KIT_UPDATE)/banned_cells.txt;)
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-tmob signoff-eco

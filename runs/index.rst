@@ -149,3 +149,13 @@ that figure.
      - 1,509 after pass 1
      - -
      - full-4.rst
+   * - kit-eco-1
+     - a91ff3a
+     - trial of the kit-update swap and repair on a copy of full-4's final database, stopped ahead of its route
+     - +10.1 (global-route estimate, 10 ps margin)
+     - 0
+     - met (global-route estimate)
+     - -
+     - -
+     - -
+     - kit-eco-1.rst

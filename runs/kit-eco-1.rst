@@ -1,0 +1,78 @@
+kit-eco-1: the kit-update swap and repair on full-4, without the route
+=====================================================================
+
+A trial of the kit-update ECO's first half on a copy of run full-4's final
+database (RTL a91ff3a, the frozen block before its own timing repair), to see
+what the update costs in timing and how much of the block it touches. The
+timing repair stage ran with the updated kit (``build/kit_update/kit.mk``),
+``flow/scripts/kit_eco_edits.tcl`` as its edit script,
+``ECO_PARASITICS=global_route`` and 10 ps of setup margin, and was stopped
+ahead of its detailed route. The stage's code was the working copy between
+commits 41be779 and the next one; the two trial sessions on 4 threads are kept
+in ``/var/cache`` only.
+
+What the update does to the frozen block
+----------------------------------------
+
+Before any change, with the raised capacitance in the layer RC and in the
+extraction rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, extracted
+     - full-4, kit as installed
+     - full-4, kit updated
+   * - Setup WNS (ps)
+     - -12.2
+     - -39.0
+   * - Setup TNS (ps)
+     - -12.2
+     - -1,597.4
+   * - Failing endpoints
+     - 1
+     - 167
+   * - Pins over the slew limit
+     - 25
+     - 70
+   * - Register clock pins over 60 ps at SS
+     - 23
+     - 23
+
+Hold (15.5 ps at SS, 6.7 ps at FF) did not move.
+
+The swap
+--------
+
+``flow/scripts/kit_swap.tcl`` found 8,376 banned instances of 30 masters and
+replaced them in 7 s with 16,858 cells. Nearly all are OA211x2 (5,756, now an
+AND2x2 into an OA21x2), AO32x1 (1,477) and AO221x1 (723); the 51 SLVT INVx1
+became INVx2. The map is generated from the Liberty functions by
+``scripts/kit_swap_map.py``, and ``make kit-swap-check`` proves every entry
+over its whole truth table and fails on a copy with two pins of one entry
+swapped. With the unchanged cells locked, legalization moved the new cells by
+at most 1.2 um.
+
+Repair on global-route parasitics
+---------------------------------
+
+The swap puts a second stage on every replaced path. On the global router's
+estimate, with the 10 ps margin, setup stood at -129.0 ps on 965 endpoints.
+Repair brought it to +10.1 ps by resizing 366 cells (139 up, 227 by flavour),
+with pin swaps on 42, then found no hold miss and buffered 3 nets for slew.
+The whole repair took 644 s.
+
+.. code-block:: text
+
+   cells added 16858   removed 8376   resized 210   moved 17
+   nets that lose their wires 27202 of 73046
+
+What was not run
+----------------
+
+The detailed route of the 27,202 nets, the extraction after it and sign-off.
+Routing this many nets is close to a full route of the block (2 h 26 min on
+14 threads in run full-4), and the figures above are on the global router's
+estimate, so a second round of the repair stage on extracted parasitics is
+expected. The ECO that counts starts from the frozen block's signed-off
+database, not from this copy.
