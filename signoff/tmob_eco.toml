@@ -9,9 +9,15 @@ synth = "build/tmob/6_final.v"
 odb = "build/tmob_eco/6_final.odb"
 gds = "build/tmob_eco/6_final.gds"
 
+# Logic is not kept: the kit update bans masters, and each banned instance becomes two to
+# four allowed cells, which is none of the changes that the logic item allows. On a trial
+# swap of full-4 it counted 15,601 changes and printed only the first five names, so no
+# except list can be written. Equivalence with the frozen netlist (files.synth) proves the
+# function instead.
 [frozen]
 start = "build/tmob/6_final.odb"
-keep = ["logic", "pins", "outline"]
+keep = ["pins", "outline"]
+reason = "the kit update replaces every banned instance by cells of the same function, which the logic item counts as changed logic; equiv proves the ECO netlist equal to the frozen one"
 
 # Corners of the kit update
 # The Liberty has no banned master, so a layout that still holds one fails to link.
