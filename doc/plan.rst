@@ -775,17 +775,25 @@ change:
 2. The frozen RTL and scripts stay as they are, so ``make`` rebuilds the frozen
    database.
 3. On that database, every banned instance is replaced by allowed cells of the
-   same function (for example an AOI31 by an AND3 and a NOR2), and every banned
-   SLVT buffer or inverter is resized or swapped to LVT.
-4. Parasitics are extracted again with the raised capacitance, and setup, hold
-   and slew are repaired by sizing and buffering at the slow and fast corners.
-5. Only the changed nets are routed again, followed by fill and the hand-off
-   views.
+   same function and flavour. ``scripts/kit_swap_map.py`` derives each
+   replacement from the Liberty functions (for example an OA211x2 becomes an
+   AND2x2 into an OA21x2, and an SLVT INVx1 an SLVT INVx2), and
+   ``make kit-swap-check`` proves every entry over its whole truth table.
+4. The swap touches about half the nets, so the repair that follows takes the
+   global router's parasitics at the raised capacitance, with the global-route
+   stage's 10 ps setup margin, and repairs setup, hold, slew and register clock
+   pins at the slow and fast corners by sizing and buffering. Unchanged cells
+   are locked while the new ones are legalized.
+5. Only the changed nets are routed again, followed by fill, extraction with the
+   raised rules, GDS and the hand-off views.
 
 The ECO reports the instances it changed and their count, and equivalence to
 the frozen netlist. It has its own sign-off configuration, ``tmob_eco``, with
 the same locked limits, a ``[frozen]`` table and its own targets (no banned
-instance).
+instance). The ``[frozen]`` table keeps the pins and the outline. It cannot keep
+the logic, because a banned cell rebuilt from two to four allowed cells is none
+of the changes that the logic item allows, and equivalence with the frozen
+netlist proves the function instead.
 
 RTL freeze
 ----------
