@@ -239,8 +239,13 @@ two rows were examined and are not faults.
      - The stage ``5_3_timing_eco`` repairs on extracted parasitics, locks
        every unchanged cell, and routes only the nets whose pins changed,
        between ``global_route -start_incremental`` and
-       ``-end_incremental``.
-     - Not yet in the flow. A trial on a copy of the full-2 database repaired and rerouted 237 nets, but its detailed route runs over the whole block and took over an hour on 4 threads, with markers to clear; it is still open
+       ``-end_incremental``. The nets on cells beside a changed cell go with
+       them, because an untouched pin there can lose its access points
+       (DRT-1231).
+     - Run route-timing-3 on full-4: 264 nets routed again. The router keeps
+       every other wire, but its first three passes only route the nets
+       without wires, and markers beside the old wires wait for the fourth
+       (see the run for its figures)
    * - 19
      - Hold missed by 16.4 ps at SS on scan hops while the flow showed hold
        met at FF (run full-2).
@@ -260,8 +265,13 @@ two rows were examined and are not faults.
      - 67.2 ps at one register clock pin at TT against 60 (run full-2), on
        a leaf net of 131 um below a gate copy of a spread group.
      - Medium
-     - Gate groups are split at 40 um across (row 16).
-     - Sign-off ``clocks`` on run full-4: not fixed. 14 pins are over, up to 79.1 ps, the worst on a leaf net of 105 um below a skid-register gate copy (open)
+     - Gate groups are split at 40 um across (row 16). A leaf whose register
+       clock pins still read over 60 ps at SS after the route is split in two
+       by the timing repair stage, each half on a copy of the leaf buffer
+       under the same parent.
+     - Sign-off ``clocks`` on run full-4: 14 pins over, up to 79.1 ps, on three
+       leaf nets of nine skid flops each, the worst with 105 um of wire. Run
+       route-timing-3 splits those three leaves
    * - 22
      - 18 M4 spacing markers between an ``rd_out[0]`` pin and the macro
        abutting below (run full-2).

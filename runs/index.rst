@@ -159,3 +159,13 @@ that figure.
      - -
      - -
      - kit-eco-1.rst
+   * - route-timing-3
+     - a91ff3a
+     - the timing repair stage on full-4, its route of 264 nets not finished (restarted twice on DRT-1231)
+     - +5.1 (resizer's estimate)
+     - 0
+     - +6.7 (resizer's estimate)
+     - -
+     - 4,224 after pass 1
+     - -
+     - route-timing-3.rst

@@ -1,0 +1,74 @@
+route-timing-3: the timing repair stage on run full-4
+=====================================================
+
+Run full-4 missed sign-off on three counts: one setup endpoint at -12.2 ps, 25
+pins over the 320 ps slew limit, and 14 register clock pins at up to 79.1 ps
+against 60 ps at TT. This run puts the stage ``5_3_timing_eco`` (flow commit
+8a89285) between full-4's route repair and its final stage, on the same
+database, with 14 router threads.
+
+Repair
+------
+
+The stage reads full-4's extraction at both corners, which gives the figures
+that sign-off gave, and then works in this order.
+
+The three leaves over the clock-pin limit (60 ps at SS, which stands for about
+55 ps at TT, since these wire-bound slews read 1.09 times as much at SS) each
+drove nine skid-register flops. Each is split: the half of its flops farther
+from the buffer moves to a copy of the buffer on the same parent net, placed at
+their centre.
+
+.. code-block:: text
+
+   timing_eco: leaf clknet_2_0__leaf_u_drain.g_skid\[0\].skid_clock_part_11 split, 4 of its 9 loads to ... at 24.48 121.43 um (worst clock pin before 72.1 ps)
+   timing_eco: leaf clknet_2_2__leaf_u_drain.g_skid\[0\].skid_clock_part_15 split, 5 of its 9 loads to ... at 51.16 161.11 um (worst clock pin before 66.5 ps)
+   timing_eco: leaf clknet_2_2__leaf_u_drain.g_skid\[1\].skid_clock_part_15 split, 5 of its 9 loads to ... at 51.61 161.32 um (worst clock pin before 85.9 ps)
+
+Setup was then met by 37 flavour swaps alone (resizer's figure +5.1 ps with the
+5 ps margin). Hold on the scan hops into the split flops read -10.6 ps after the
+split, and 5 hold buffers repaired it. The new nets have no parasitics until
+they are routed, so these are the resizer's figures on wire-load estimates. Slew repair
+buffered 12 nets with 22 buffers, most of them long SRAM read nets.
+
+.. code-block:: text
+
+   cells added 30   removed 0   resized 37   moved 0
+   nets routed again 264, of them 110 on cells beside changed ones
+
+Route
+-----
+
+The first route of the stage stopped after its first pass (30 minutes on 14
+threads) with DRT-1231 on ``u_drain.out_q[640]$_DFFE_PN_/SE``, a pin far from
+every changed cell, whose net then lost its wires, and the router started
+again. That pass also left about 2,100 markers in three bursts, at the macro
+columns, where most of the slew buffers went, and with the three clock trunks
+still on their non-default rule. The stage was then changed to route the
+trunks without the rule and to reroute the nets of cells beside every changed
+cell, and run again. The second run stopped on the same pin after its first
+pass, with 2,462 markers. After the restart the passes went as follows.
+
+.. code-block:: text
+
+   pass 0 (again)   5,436 markers
+   pass 1           4,224
+   pass 2           stopped with DRT-1231 on u_signature.g_thread[0].g_bank[3].bits_q[41]$_SDFF_PP0_/SE
+   pass 0 (third)   running when this record was written
+
+The router's source explains the slow fall. On a block that already has wires,
+its passes 0 to 2 route only the nets without wires and treat every other wire
+as fixed, so markers between a new wire and an old one can only be cleared from
+pass 3 on, where it rips up any net near a marker. Each stop on DRT-1231 starts
+it again from pass 0, and both stops so far were on the scan enable pin of a
+flop that no change touched.
+
+Open
+----
+
+The route has not finished, so there is no extracted figure after the repair
+and no sign-off of it. The next run should find every pin that has lost its
+access points before the route, by the router's own pin access, and route
+those nets again with the others, so that the router never restarts. The three
+bursts of markers in pass 0 have not been located, since the router writes its
+marker report only at its end.

@@ -19,13 +19,24 @@ The design is **not signed off**. Run full-4 took the frozen netlist to GDS with
 the rebuilt clock tree, and `make signoff` on it ended in SIGNOFF FAIL with 23
 checks passing. Three targets miss: one setup endpoint at -12.2 ps, 25 pins over
 the slew limit, and 14 register clock pins at up to 79.1 ps against 60 ps at
-TT. The first two are of the kind that a timing repair on the routed block
-fixes, and that stage has been tried on a copy of an earlier database but is not
-in the flow yet. For the third, the worst pin sits on a leaf net of 105 um below a clock-gate copy. The rtl and routing
-checks failed only because their pending rows from run full-2 no longer had
-anything under them, and those rows are gone. Each miss stands in
-`signoff/pending` with its figure. runs/full-4.rst gives the run, and
-runs/full-2.rst and runs/full-3.rst the runs that led to it.
+TT, the worst on a leaf net of 105 um below a clock-gate copy. Each miss stands
+in `signoff/pending` with its figure.
+
+The flow now has a timing repair stage on the routed block (`make timing-eco`),
+between route repair and the final stage. On full-4 (run route-timing-3) it
+split the three long clock leaves, met setup with 37 flavour swaps, and
+repaired hold and slew with 27 buffers, on the resizer's figures. Its route of
+the 264 changed nets has not finished: the router keeps every other wire but
+spends its first three passes on the new nets only, about 30 minutes a pass on
+14 threads, and twice stopped on a scan enable pin far from any change
+(DRT-1231) and started again. So full-4's sign-off figures below still stand.
+runs/full-4.rst and runs/route-timing-3.rst give the runs.
+
+The kit update is scripted up to its route (`make eco`). Run kit-eco-1 tried it
+on a copy of full-4: the raised capacitance alone takes setup to -39.0 ps on 167
+endpoints, the swap replaces 8,376 banned instances with 16,858 cells, and
+repair on global-route parasitics reaches +10.1 ps with 366 cells resized,
+leaving 27,202 nets to route. `tmob_eco` has not been signed off.
 
 ## Targets
 
@@ -48,7 +59,7 @@ says otherwise.
 | Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | full-4 |
 | Clock pin slew at typical | <= 60 ps (sign-off) | **79.1 ps** at TT, 14 register clock pins over | full-4 |
 | Slew, capacitance and fanout | Liberty's limits | **25** pins over the 320 ps slew limit, up to 408.9 ps | full-4 |
-| ECO at raised wire capacitance, no banned cell | all targets | the kit update is derived by script and the banned-cell check stands; the ECO itself has not started | |
+| ECO at raised wire capacitance, no banned cell | all targets | swap and repair tried without the route: 8,376 instances replaced, +10.1 ps on global-route parasitics; not routed or signed off | kit-eco-1 |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
@@ -60,13 +71,15 @@ The SRAMs are black boxes in both.
 |---|---|
 | `make test` | the landing test: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the early sign-off on the placed database, and the floorplan check with its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement, each redone when the content of its inputs changes |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, then the final database, parasitics, reports and GDS |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make timing-eco`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, timing repair on the routed block with a route of the changed nets, then the final database, parasitics, reports and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, in `build/tmob/views` |
-| `make signoff` | rebuilds the block to GDS and runs `signoff run signoff/tmob.toml` and our own checks (scan shift through every chain, four-state reset check, SLVT share, floorplan targets) |
+| `make eco`, `make eco-views` | the kit-update ECO on the frozen block's final database, in `build/tmob_eco`, and its views |
+| `make signoff` | rebuilds both levels and runs `signoff run` on `signoff/tmob.toml` and `signoff/tmob_eco.toml` with our own checks (scan shift through every chain, SLVT share, and at the first level the four-state reset check and the floorplan targets, at the second the banned-cell check); `make signoff-tmob` and `make signoff-eco` run one level |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make function` | the sign-off function checks on the RTL alone |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make kit-update`, `make check-banned` | the kit update derived from the installed kit into `build/kit_update`, and the check for banned masters in the final netlist (`make check-banned-selftest` shows it failing on one swapped cell) |
+| `make kit-swap-check` | proves each entry of the banned-cell replacement map over its whole truth table, and shows the proof failing on a map with two pins swapped |
 
 Build results go to `build/`, which may be a link to a cache folder. The router
 runs on 14 threads (`ROUTE_THREADS`), because its result depends on the count;
@@ -89,7 +102,7 @@ Debian's `rumur` and a C compiler, and `make kit-update` needs Python 3.
 | `tb/` | testbench, reference model and the SRAM macro models |
 | `model/` | Murphi protocol models and their run script |
 | `flow/` | constraints by mode, ORFS synthesis settings, kit settings and our OpenROAD stages |
-| `scripts/` | our own checks (floorplan, clock report, scan shift, reset check, SLVT share, banned cells), the kit update, the slack correlation and the landing test |
+| `scripts/` | our own checks (floorplan, clock report, scan shift, reset check, SLVT share, banned cells), the kit update and its replacement map with the map's check, the slack correlation and the landing test |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | plan, interface, design review, floorplan, integration, verification and model pages |
 | `runs/` | the run table and a record of each run that decided something |
