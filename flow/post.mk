@@ -42,22 +42,24 @@ route: $(TMOB_BUILD)/5_2_route_repair.odb
 $(eval $(call openroad_stage,5_2_route_repair,route_repair.tcl,$(TMOB_BUILD)/5_route.odb,$(ROUTE_THREADS)))
 
 # Timing repair on the routed block
-# Setup, hold, slew and register clock pins on extracted parasitics, then a route of only the
-# nets that changed. The setup margin covers the step from the resizer's figures on the
-# changed nets to their extracted wires. The kit-update ECO runs the same stage on the frozen
-# block with its own name, input and edits.
+# Setup, hold, slew and register clock pins on extracted parasitics, then a detailed route.
+# The setup margin covers the step from the resizer's figures on the
+# changed nets to their extracted wires. ECO_ROUTE=all routes every net again from its global
+# route, and ECO_ROUTE=changed only the changed ones. The kit-update ECO runs the same stage
+# on the frozen block with its own name, input and edits.
 export ECO_STAGE ?= 5_3_timing_eco
 export ECO_INPUT ?= $(TMOB_BUILD)/5_2_route_repair.odb
 export ECO_EDIT_SCRIPT ?=
 ECO_EDIT_INPUTS ?=
 export ECO_PARASITICS ?= spef
+export ECO_ROUTE ?= all
 export TIMING_ECO_SETUP_MARGIN ?= 5
 export TIMING_ECO_HOLD_MARGIN ?= 5
 export TIMING_ECO_CLOCK_SLEW ?= 60
 export KIT_RCX_RULES ?= $(KIT_DIR)/rcx_patterns.rules
 $(eval $(call openroad_stage,$(ECO_STAGE),timing_eco.tcl,$(ECO_INPUT) $(ECO_EDIT_SCRIPT) $(ECO_EDIT_INPUTS) $(KIT_RCX_RULES) \
   $(TMOB_FUNC_SDC) $(TIMING_SUMMARY),\
-  $(ROUTE_THREADS) $(ECO_PARASITICS) $(TIMING_ECO_SETUP_MARGIN) $(TIMING_ECO_HOLD_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
+  $(ROUTE_THREADS) $(ECO_PARASITICS) $(ECO_ROUTE) $(TIMING_ECO_SETUP_MARGIN) $(TIMING_ECO_HOLD_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
 
 timing-eco: $(TMOB_BUILD)/$(ECO_STAGE).odb
 

@@ -312,52 +312,22 @@ if {!$from_placed} {
     }
   }
 
-  # Neighbours of changed cells
-  # A pin beside a new or moved cell can lose every access point that its old wire used, and
-  # the router then stops with DRT-1231 after its first pass (run full-4, u_drain.out_q[640]
-  # SE, 30 minutes in). The nets on the cells that abut a changed cell in its row are routed
-  # again too, apart from clock trunks with a non-default rule.
-  set buckets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    for {set bucket [expr {[$box xMin] / 2000}]} {$bucket <= [$box xMax] / 2000} {incr bucket} {
-      dict lappend buckets "[$box yMin] $bucket" $inst
-    }
-  }
-  set neighbour_nets 0
-  foreach name $changed {
-    set box [[$block findInst $name] getBBox]
-    set left [expr {[$box xMin] - 1}]
-    set right [expr {[$box xMax] + 1}]
-    for {set bucket [expr {$left / 2000}]} {$bucket <= $right / 2000} {incr bucket} {
-      if {![dict exists $buckets "[$box yMin] $bucket"]} continue
-      foreach other [dict get $buckets "[$box yMin] $bucket"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $left || [$other_box xMin] > $right} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
-          if {![dict exists $pins_after [$net getName]] || [dict exists $nets [$net getName]]} continue
-          dict set nets [$net getName] 1
-          incr neighbour_nets
-        }
+  # Whole detailed route
+  # With ECO_ROUTE=all every signal net loses its wires and keeps its global route. On run
+  # full-4 the router, given the old wires, routes only the new nets in its first three
+  # passes and holds every old wire fixed, so markers beside old wires wait for pass 3. Twice
+  # it also stopped with DRT-1231 on the scan enable pin of a flop that no change touched, and
+  # each restart cost a 30-minute pass. From the guides alone it routed the block clean in six
+  # passes (run full-4).
+  if {$::env(ECO_ROUTE) eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] 1
       }
     }
   }
-  puts "timing_eco: $neighbour_nets nets on cells beside changed ones"
-
-  # Clock trunks
-  # A rerouted net keeps no non-default rule. Routed again with one among the wires that stay,
-  # each trunk of run full-4's three split leaves left 500 to 950 router markers after the first
-  # pass, against none for the default rule.
   foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      puts "timing_eco: $name routed again without its rule [[$net getNonDefaultRule] getName]"
-      $net setNonDefaultRule NULL
-    }
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -384,11 +354,8 @@ close $file
 set phase_start [expr {$from_placed ? $session_start : [clock seconds]}]
 
 # Detailed route
-# The router's first three passes route only the nets without wires, around the wires that
-# stay. Later passes repair what markers are left as in the full route, and may move wires
-# of other nets nearby. A pin beside a new or moved cell can lose its access points and stop
-# the router with DRT-1231 on a net that was not changed. That net loses its wires too, and
-# the router starts again.
+# The router can stop with DRT-1231 on a pin whose net kept its wires. That net loses its
+# wires too, and the router starts again.
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
