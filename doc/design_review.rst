@@ -237,15 +237,14 @@ two rows were examined and are not faults.
        existing wires and left 872,621 router markers (trial on full-2).
      - Medium
      - The stage ``5_3_timing_eco`` repairs on extracted parasitics, locks
-       every unchanged cell, and routes only the nets whose pins changed,
-       between ``global_route -start_incremental`` and
-       ``-end_incremental``. The nets on cells beside a changed cell go with
-       them, because an untouched pin there can lose its access points
-       (DRT-1231).
-     - Run route-timing-3 on full-4: 264 nets routed again. The router keeps
-       every other wire, but its first three passes only route the nets
-       without wires, and markers beside the old wires wait for the fourth
-       (see the run for its figures)
+       every unchanged cell, and gives new global routes only to the nets
+       whose pins changed, between ``global_route -start_incremental`` and
+       ``-end_incremental``. The detailed route then starts from the guides of
+       every net, because with the old wires kept the router could not clear
+       its markers in time.
+     - Run route-timing-3 on full-4: with the old wires kept, 4,224 markers
+       after pass 1 and two restarts on DRT-1231; the route from the guides was
+       started and has not finished (open)
    * - 19
      - Hold missed by 16.4 ps at SS on scan hops while the flow showed hold
        met at FF (run full-2).

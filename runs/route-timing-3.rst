@@ -4,8 +4,8 @@ route-timing-3: the timing repair stage on run full-4
 Run full-4 missed sign-off on three counts: one setup endpoint at -12.2 ps, 25
 pins over the 320 ps slew limit, and 14 register clock pins at up to 79.1 ps
 against 60 ps at TT. This run puts the stage ``5_3_timing_eco`` (flow commit
-8a89285) between full-4's route repair and its final stage, on the same
-database, with 14 router threads.
+8a89285, then 5955679 for the route) between full-4's route repair and its
+final stage, on the same database, with 14 router threads.
 
 Repair
 ------
@@ -63,12 +63,20 @@ pass 3 on, where it rips up any net near a marker. Each stop on DRT-1231 starts
 it again from pass 0, and both stops so far were on the scan enable pin of a
 flop that no change touched.
 
+Route from the guides
+---------------------
+
+The incremental route was stopped in its third start. The stage now routes the
+whole block again from the global route of every net (``ECO_ROUTE=all``,
+commit 5955679), as full-4's own route did in six passes and 2 h 26 min. That
+run was started on the same repaired database and had not finished when this
+record was written.
+
 Open
 ----
 
-The route has not finished, so there is no extracted figure after the repair
-and no sign-off of it. The next run should find every pin that has lost its
-access points before the route, by the router's own pin access, and route
-those nets again with the others, so that the router never restarts. The three
-bursts of markers in pass 0 have not been located, since the router writes its
-marker report only at its end.
+There is no extracted figure after the repair yet and no sign-off of it. The
+three bursts of markers in the incremental route's pass 0 have not been
+located, since the router writes its marker report only at its end. The
+incremental route (``ECO_ROUTE=changed``) stays in the stage, for a change
+small enough that the old wires do not stand in the way.

@@ -25,11 +25,12 @@ in `signoff/pending` with its figure.
 The flow now has a timing repair stage on the routed block (`make timing-eco`),
 between route repair and the final stage. On full-4 (run route-timing-3) it
 split the three long clock leaves, met setup with 37 flavour swaps, and
-repaired hold and slew with 27 buffers, on the resizer's figures. Its route of
-the 264 changed nets has not finished: the router keeps every other wire but
-spends its first three passes on the new nets only, about 30 minutes a pass on
-14 threads, and twice stopped on a scan enable pin far from any change
-(DRT-1231) and started again. So full-4's sign-off figures below still stand.
+repaired hold and slew with 27 buffers, on the resizer's figures. Routed
+incrementally, the 264 changed nets did not converge: the router holds every
+old wire fixed for three passes of about 30 minutes each, and twice stopped on
+a scan enable pin far from any change (DRT-1231) and started again. The stage
+now routes the whole block from its global routes, as full-4's own route did,
+and that run has not finished. So full-4's sign-off figures below still stand.
 runs/full-4.rst and runs/route-timing-3.rst give the runs.
 
 The kit update is scripted up to its route (`make eco`). Run kit-eco-1 tried it
