@@ -784,8 +784,11 @@ change:
    stage's 10 ps setup margin, and repairs setup, hold, slew and register clock
    pins at the slow and fast corners by sizing and buffering. Unchanged cells
    are locked while the new ones are legalized.
-5. Only the changed nets are routed again, followed by fill, extraction with the
-   raised rules, GDS and the hand-off views.
+5. Only the changed nets get new global routes. The detailed route starts from
+   the global routes of every net, because with the old wires kept the router
+   holds them fixed for its first three passes and did not clear its markers
+   in run route-timing-3; the swap alone changes 27,202 of 73,046 nets. Fill,
+   extraction with the raised rules, GDS and the hand-off views follow.
 
 The ECO reports the instances it changed and their count, and equivalence to
 the frozen netlist. It has its own sign-off configuration, ``tmob_eco``, with
