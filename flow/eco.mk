@@ -30,7 +30,14 @@ ECO_MAKE = $(MAKE) --no-print-directory TMOB_BUILD=$(ECO_BUILD) KIT_MK=$(KIT_UPD
   KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt \
   ECO_EDIT_INPUTS="$(FLOW_SCRIPTS)/kit_swap.tcl $(KIT_SWAP_MAP) $(KIT_UPDATE)/banned_cells.txt"
 
-eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP)
+# Reference for equivalence
+# The frozen netlist holds banned masters, which the updated Liberty lacks, so sign-off reads
+# it with a gate model of each, built from the kit's Liberty function.
+$(ECO_BUILD)/frozen_netlist.v: $(FLOW_ROOT)/scripts/banned_models.py $(TMOB_BUILD)/6_final.v $(KIT_UPDATE)/banned_cells.txt
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $< --flow-home $(FLOW_HOME) $(TMOB_BUILD)/6_final.v $(KIT_UPDATE)/banned_cells.txt $@
+
+eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP) $(ECO_BUILD)/frozen_netlist.v
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.png
 
 eco-views: eco

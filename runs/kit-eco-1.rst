@@ -67,6 +67,30 @@ The whole repair took 644 s.
    cells added 16858   removed 8376   resized 210   moved 17
    nets that lose their wires 27202 of 73046
 
+Sign-off items on the trial
+---------------------------
+
+Two checks of ``tmob_eco`` were run on the trial's repaired database, with its
+paths pointed at the copies (``--only``, so no sign-off). ``equiv`` compared
+the netlist after swap and repair with full-4's final netlist, read with the
+gate models of ``scripts/banned_models.py``, and passed in 49 s.
+
+.. code-block:: text
+
+   outputs    691 of 691 outputs proved equal to the synthesised netlist
+   registers  8234 of 8234 registers' next states proved equal to the synthesised netlist
+   macros     1646 of 1646 macro inputs proved equal to the synthesised netlist
+
+Its first attempt, with the frozen netlist as it is, stopped because the
+updated Liberty has no banned master, and that is why the models exist.
+``frozen`` gave the change count below (cells moved and resized as in our own
+count) and failed its logic item on 15,601 changes, which is why the
+configuration keeps only the pins and the outline.
+
+.. code-block:: text
+
+   cells_added 16858  cells_removed 8376  cells_resized 210  cells_moved 17  nets_rerouted 18725
+
 What was not run
 ----------------
 

@@ -3,9 +3,10 @@ design = "design.json"
 patience = 3
 
 # The frozen final netlist is the reference for equivalence, so the ECO must leave every
-# register and the scan chains as they are.
+# register and the scan chains as they are. The updated Liberty has no banned master, so the
+# reference carries a gate model of each one it uses (scripts/banned_models.py, make eco).
 [files]
-synth = "build/tmob/6_final.v"
+synth = "build/tmob_eco/frozen_netlist.v"
 odb = "build/tmob_eco/6_final.odb"
 gds = "build/tmob_eco/6_final.gds"
 
