@@ -9,6 +9,10 @@ database into ``build/tmob/views``: the GDS, an abstract LEF, Liberty views at
 the slow (SS) and fast (FF) corners, the netlist, the SPEF and the SDC. Each
 Liberty view is written in a session that loads only its own corner, because
 with both corners loaded the fast view took the slow clock-to-output times.
+``make eco-views`` writes the same set for the kit-update ECO into
+``build/tmob_eco/views``, with its SPEF extracted by the raised rules. The
+kit's one set of extraction rules serves both corners, so one SPEF stands for
+each.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +349,9 @@ Open misses
 The design is not signed off. Each miss stands in ``signoff/pending`` with its
 figure, and the Targets table of the project README gives every target with its
 measurement. The hand-off views of run full-4 have not been written yet, and
-they will carry these misses.
+they will carry these misses. The timing repair stage addresses all three
+(run route-timing-3), but its route had not finished when this page was
+written, and the kit-update ECO has not been routed or signed off.
 
 - ``tmob:slack:setup/func/SS`` stands at -12.2 ps on one endpoint of 18,390
   (run full-4).
