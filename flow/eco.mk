@@ -38,6 +38,7 @@ $(ECO_BUILD)/frozen_netlist.v: $(FLOW_ROOT)/scripts/banned_models.py $(TMOB_BUIL
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $< --flow-home $(FLOW_HOME) $(TMOB_BUILD)/6_final.v $(KIT_UPDATE)/banned_cells.txt $@
 
 eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP) $(ECO_BUILD)/frozen_netlist.v
+	@mkdir -p $(ECO_BUILD)/reports
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.png
 
 eco-views: eco
