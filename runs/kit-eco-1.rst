@@ -7,9 +7,11 @@ what the update costs in timing and how much of the block it touches. The
 timing repair stage ran with the updated kit (``build/kit_update/kit.mk``),
 ``flow/scripts/kit_eco_edits.tcl`` as its edit script,
 ``ECO_PARASITICS=global_route`` and 10 ps of setup margin, and was stopped
-ahead of its detailed route. The stage's code was the working copy between
-commits 41be779 and the next one; the two trial sessions on 4 threads are kept
-in ``/var/cache`` only.
+ahead of its detailed route. The first sessions ran a working copy of the
+stage; the committed stage (commit 5955679, the make invocation of ``make eco``
+pointed at the copy) then gave the same figures to the last digit, in 544 s of
+repair, and went on into a detailed route of all 72,955 nets on 6 threads,
+which was stopped at the landing.
 
 What the update does to the frozen block
 ----------------------------------------

@@ -69,8 +69,9 @@ Route from the guides
 The incremental route was stopped in its third start. The stage now routes the
 whole block again from the global route of every net (``ECO_ROUTE=all``,
 commit 5955679), as full-4's own route did in six passes and 2 h 26 min. That
-run was started on the same repaired database and had not finished when this
-record was written.
+run repaired the database again with the same figures, and was stopped in the
+router's pin access, because a route of that length could not end before the
+landing.
 
 Open
 ----

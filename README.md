@@ -29,8 +29,9 @@ repaired hold and slew with 27 buffers, on the resizer's figures. Routed
 incrementally, the 264 changed nets did not converge: the router holds every
 old wire fixed for three passes of about 30 minutes each, and twice stopped on
 a scan enable pin far from any change (DRT-1231) and started again. The stage
-now routes the whole block from its global routes, as full-4's own route did,
-and that run has not finished. So full-4's sign-off figures below still stand.
+now routes the whole block from its global routes, as full-4's own route did;
+that run was stopped in its first minutes to land. So full-4's sign-off
+figures below still stand.
 runs/full-4.rst and runs/route-timing-3.rst give the runs.
 
 The kit update is scripted up to its route (`make eco`). Run kit-eco-1 tried it
