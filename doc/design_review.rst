@@ -244,7 +244,7 @@ two rows were examined and are not faults.
        its markers in time.
      - Run route-timing-3 on full-4: with the old wires kept, 4,224 markers
        after pass 1 and two restarts on DRT-1231; the route from the guides was
-       started and has not finished (open)
+       started and stopped before it could finish (open)
    * - 19
      - Hold missed by 16.4 ps at SS on scan hops while the flow showed hold
        met at FF (run full-2).
