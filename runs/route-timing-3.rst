@@ -29,7 +29,7 @@ Setup was then met by 37 flavour swaps alone (resizer's figure +5.1 ps with the
 5 ps margin). Hold on the scan hops into the split flops read -10.6 ps after the
 split, and 5 hold buffers repaired it. The new nets have no parasitics until
 they are routed, so these are the resizer's figures on wire-load estimates. Slew repair
-buffered 12 nets with 22 buffers, most of them long SRAM read nets.
+buffered 12 nets with 22 buffers.
 
 .. code-block:: text
 
@@ -42,11 +42,13 @@ Route
 The first route of the stage stopped after its first pass (30 minutes on 14
 threads) with DRT-1231 on ``u_drain.out_q[640]$_DFFE_PN_/SE``, a pin far from
 every changed cell, whose net then lost its wires, and the router started
-again. That pass also left about 2,100 markers in three bursts, at the macro
-columns, where most of the slew buffers went, and with the three clock trunks
-still on their non-default rule. The stage was then changed to route the
-trunks without the rule and to reroute the nets of cells beside every changed
-cell, and run again. The second run stopped on the same pin after its first
+again. That pass also left about 2,100 markers, which the router's progress
+lines showed arriving in three bursts. We took them for the three clock trunks,
+which were rerouted with their non-default rule, and the DRT-1231 pin for one
+beside a changed cell. The stage was changed to route the trunks without the
+rule and to reroute the nets of cells beside every changed cell, and run
+again. Both guesses were wrong: the bursts came back at the same points, and
+the pin has no changed cell within 3 um. The second run stopped on the same pin after its first
 pass, with 2,462 markers. After the restart the passes went as follows.
 
 .. code-block:: text
