@@ -10,8 +10,9 @@ timing repair stage ran with the updated kit (``build/kit_update/kit.mk``),
 ahead of its detailed route. The first sessions ran a working copy of the
 stage; the committed stage (commit 5955679, the make invocation of ``make eco``
 pointed at the copy) then gave the same figures to the last digit, in 544 s of
-repair, and went on into a detailed route of all 72,955 nets on 6 threads,
-which was stopped at the landing.
+repair, and went on into a detailed route of all 72,955 nets on 6 threads.
+That route had reached 60% of its first pass after 38 minutes, with 7,929
+markers, when it was stopped at the landing.
 
 What the update does to the frozen block
 ----------------------------------------
