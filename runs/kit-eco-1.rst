@@ -14,6 +14,13 @@ repair, and went on into a detailed route of all 72,955 nets on 6 threads.
 That route had reached 60% of its first pass after 38 minutes, with 7,929
 markers, when it was stopped at the landing.
 
+.. image:: kit-eco-1/swapped.png
+   :width: 220
+   :alt: full-4 after the banned-cell swap and repair, ahead of its route
+
+The picture shows the trial's database after swap, repair and legalization,
+ahead of its detailed route.
+
 What the update does to the frozen block
 ----------------------------------------
 
@@ -67,6 +74,12 @@ The whole repair took 644 s.
 
 .. code-block:: text
 
+   kit_swap: 8376 instances of 30 banned masters replaced in 8.8 s
+   [INFO RSZ-0094] Found 965 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 366 instances: 139 up, 0 up match, 0 down, 227 VT
+   [INFO RSZ-0033] No hold violations found.
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 3 nets.
    cells added 16858   removed 8376   resized 210   moved 17
    nets that lose their wires 27202 of 73046
 

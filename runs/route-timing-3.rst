@@ -7,6 +7,14 @@ against 60 ps at TT. This run puts the stage ``5_3_timing_eco`` (flow commit
 8a89285, then 5955679 for the route) between full-4's route repair and its
 final stage, on the same database, with 14 router threads.
 
+.. image:: route-timing-3/repaired.png
+   :width: 220
+   :alt: full-4 after the repair stage's changes, ahead of its route
+
+The picture shows the repaired database that the stage writes ahead of its
+detailed route (the last start, with every wire taken off), since no route of
+it finished.
+
 Repair
 ------
 
@@ -33,6 +41,11 @@ buffered 12 nets with 22 buffers.
 
 .. code-block:: text
 
+   [INFO RSZ-0051] Resized 37 instances: 0 up, 0 up match, 0 down, 37 VT
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   [INFO RSZ-0034] Found 12 slew violations.
+   [INFO RSZ-0038] Inserted 22 buffers in 12 nets.
    cells added 30   removed 0   resized 37   moved 0
    nets routed again 264, of them 110 on cells beside changed ones
 
@@ -50,6 +63,21 @@ rule and to reroute the nets of cells beside every changed cell, and run
 again. Both guesses were wrong: the bursts came back at the same points, and
 the pin has no changed cell within 3 um. The second run stopped on the same pin after its first
 pass, with 2,462 markers. After the restart the passes went as follows.
+
+The router's own lines from the second run (``build/tmob/logs/5_3_timing_eco.log``):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [ERROR DRT-1231] Pin u_drain.out_q\[640\]$_DFFE_PN_/SE does not have access point
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 5436.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 4224.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_signature.g_thread\[0\].g_bank\[3\].bits_q\[41\]$_SDFF_PP0_/SE does not have access point
+
+In short:
 
 .. code-block:: text
 

@@ -40,6 +40,15 @@ endpoints, the swap replaces 8,376 banned instances with 16,858 cells, and
 repair on global-route parasitics reaches +10.1 ps with 366 cells resized,
 leaving 27,202 nets to route. `tmob_eco` has not been signed off.
 
+Closed so far: the RTL, the bench and the model checks, the floorplan, the
+flow to GDS, and every sign-off check of full-4 apart from the three above
+(drc, lvs, routing, rtl, equiv, power, ir, goals and the rest, 23 in all).
+Open: those three misses, the route of the repair stage, the kit-update ECO's
+route and sign-off, the hand-off views of both levels, and release 1.0. The
+figures in the table come from run full-4 on commit f3c9a6a; the repair and
+kit-update figures in this section are from runs route-timing-3 and kit-eco-1
+on the commits their records give.
+
 ## Targets
 
 Measured by `signoff run` in run full-4 (commit f3c9a6a) unless the row
