@@ -21,11 +21,13 @@ kit-swap-check: $(KIT_SWAP_MAP)
 	  cat $(KIT_UPDATE)/kit_swap_check_selftest.log; echo "kit-swap-check: FAIL, the corrupted map passed"; exit 1; fi
 	grep "^FAIL OA211x2_ASAP7_75t_R" $(KIT_UPDATE)/kit_swap_check_selftest.log
 
-# The swap changes about half the nets, so the repair takes global-route parasitics with the
-# global-route stage's setup margin.
+# The swap changes about half the nets, so the repair takes global-route parasitics. Its
+# setup margin of 15 ps covers the step from the global-route estimate to extraction at 95%
+# of the endpoints (5% quantile -13.6 ps, 1% -20.8 ps, run route-timing-4); the flavour-swap
+# stage after the route takes the rest.
 ECO_MAKE = $(MAKE) --no-print-directory TMOB_BUILD=$(ECO_BUILD) KIT_MK=$(KIT_UPDATE)/kit.mk \
   ECO_STAGE=5_4_kit_eco ECO_INPUT=$(TMOB_BUILD)/6_final.odb ECO_EDIT_SCRIPT=$(FLOW_SCRIPTS)/kit_eco_edits.tcl \
-  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=10 \
+  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=15 \
   KIT_SWAP_MAP=$(KIT_SWAP_MAP) KIT_SWAP_REPORT=$(ECO_BUILD)/reports/5_4_kit_swap.rpt \
   KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt \
   ECO_EDIT_INPUTS="$(FLOW_SCRIPTS)/kit_swap.tcl $(KIT_SWAP_MAP) $(KIT_UPDATE)/banned_cells.txt"

@@ -6,7 +6,7 @@ ENDPOINT_SLACKS := $(FLOW_SCRIPTS)/endpoint_slacks.tcl
 REPORTS := $(TMOB_BUILD)/reports
 VIEWS := $(TMOB_BUILD)/views
 
-.PHONY: stitch cts grt route timing-eco final views clock-report-selftest
+.PHONY: stitch cts grt route timing-eco flavour-swap final views clock-report-selftest
 
 # Scan chains and port buffers
 $(eval $(call openroad_stage,3_1_stitch,scan_stitch.tcl,$(TMOB_BUILD)/3_place.odb $(TMOB_FUNC_SDC),))
@@ -63,8 +63,23 @@ $(eval $(call openroad_stage,$(ECO_STAGE),timing_eco.tcl,$(ECO_INPUT) $(ECO_EDIT
 
 timing-eco: $(TMOB_BUILD)/$(ECO_STAGE).odb
 
+# Flavour swaps on the routed block
+# What the repair stage's route leaves is closed by swaps between the flavours of one
+# footprint, which keep every wire, on the repair stage's own extraction. The 1 ps margins
+# cover the step from this flow's timing to sign-off's, which read the same worst setup slack
+# (-12.2 ps) on run full-4.
+export SWAP_STAGE := $(ECO_STAGE)_vt
+export FLAVOUR_SWAP_SETUP_MARGIN ?= 1
+export FLAVOUR_SWAP_HOLD_MARGIN ?= 1
+$(TMOB_BUILD)/$(ECO_STAGE).spef: $(TMOB_BUILD)/$(ECO_STAGE).odb ;
+$(eval $(call openroad_stage,$(SWAP_STAGE),flavour_swap.tcl,$(TMOB_BUILD)/$(ECO_STAGE).odb \
+  $(TMOB_BUILD)/$(ECO_STAGE).spef $(TMOB_FUNC_SDC) $(TIMING_SUMMARY),\
+  $(FLAVOUR_SWAP_SETUP_MARGIN) $(FLAVOUR_SWAP_HOLD_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
+
+flavour-swap: $(TMOB_BUILD)/$(SWAP_STAGE).odb
+
 # Final database, parasitics and reports
-$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/$(ECO_STAGE).odb $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) \
+$(eval $(call openroad_stage,6_final,final.tcl,$(TMOB_BUILD)/$(SWAP_STAGE).odb $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) \
   $(TIMING_SUMMARY) $(ENDPOINT_SLACKS) $(TMOB_CLOCK_REPORT),))
 
 $(TMOB_BUILD)/6_final.v $(TMOB_BUILD)/6_final.def $(TMOB_BUILD)/6_final.sdc $(TMOB_BUILD)/6_final.spef \
