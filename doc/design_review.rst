@@ -220,7 +220,7 @@ two rows were examined and are not faults.
        gate groups were split by count only. Registers on such buffers are
        now a group of their own, and groups are also split at 40 um across.
      - Run full-3 (the diagnosis) and run full-4: skew at SS after the tree
-       50.4 ps against 95.8, 72.7 ps after extraction (83.6 in full-2), and the port registers within 21.6 ps of their mean (56.3) after extraction
+       50.4 ps against 95.8, 72.7 ps after extraction (83.6 in full-2), and the port registers within 21.6 ps of their mean (56.3) after extraction. Run route-timing-4: skew 71.1 ps and insertion 388.8 ps at SS after extraction, port registers within 21.8 ps of their mean (limit 58.8)
    * - 17
      - Setup read +0.2 ps at global route and -33.0 ps after extraction
        (run full-2).
@@ -231,7 +231,7 @@ two rows were examined and are not faults.
        a margin of 10 ps of setup and 15 ps of hold for what is left.
        Global route and the final stage write every endpoint's slack, and
        ``scripts/slack_correlation.tcl`` compares them.
-     - Run full-4: setup after extraction 5.0 ps below global route on average (11.8 ps standard deviation, 2,870 endpoints), against 33 ps at the worst endpoint of full-2
+     - Run full-4: setup after extraction 5.0 ps below global route on average (11.8 ps standard deviation, 2,870 endpoints), against 33 ps at the worst endpoint of full-2. Run route-timing-4: 0.0 ps on average, 9.7 ps standard deviation, 5% quantile -13.6 ps
    * - 18
      - Timing repair on the routed block laid a new global route over the
        existing wires and left 872,621 router markers (trial on full-2).
@@ -241,10 +241,14 @@ two rows were examined and are not faults.
        whose pins changed, between ``global_route -start_incremental`` and
        ``-end_incremental``. The detailed route then starts from the guides of
        every net, because with the old wires kept the router could not clear
-       its markers in time.
+       its markers in time. What that route leaves is closed by the
+       flavour-swap stage, whose swaps keep every wire.
      - Run route-timing-3 on full-4: with the old wires kept, 4,224 markers
-       after pass 1 and two restarts on DRT-1231; the route from the guides was
-       started and stopped before it could finish (open)
+       after pass 1 and two restarts on DRT-1231. Run route-timing-4: from the
+       guides, zero markers after pass 6 in 1 h 48 min; setup +2.8 ps at SS
+       after extraction against -12.2 before, and two flavour swaps for the
+       one hold endpoint (-2.6 ps at FF) and one slew pin the route left;
+       SIGNOFF PASS
    * - 19
      - Hold missed by 16.4 ps at SS on scan hops while the flow showed hold
        met at FF (run full-2).
@@ -252,14 +256,14 @@ two rows were examined and are not faults.
      - Hold is repaired at both corners with 15 ps of margin at global route
        and again on the routed block, and the row 16 skew that caused the
        miss is removed.
-     - Sign-off ``slack`` on run full-4: hold met at SS and FF in both modes
+     - Sign-off ``slack`` on run full-4: hold met at SS and FF in both modes. Run route-timing-4: the new route took one endpoint to -2.6 ps at FF, a flavour swap on its launch flop took it to +4.2 ps, and sign-off's hold passes at SS (+15.2 ps) and FF in both modes
    * - 20
      - 246 scan enable pins over the slew limit (run full-2): the tree
        builder's clock-gate copies joined the scan enable nets after the
        last repair that saw them.
      - Medium
      - Every stage repairs with ``scan_en`` released, after the copies exist.
-     - Sign-off ``electrical`` on run full-4: no scan enable pin over the limit. Another 25 pins are over it, up to 408.9 ps, on long scan hops and flop outputs that global route estimated under it (open)
+     - Sign-off ``electrical`` on run full-4: no scan enable pin over the limit, 25 other pins over it, up to 408.9 ps, on long scan hops and flop outputs. Run route-timing-4 (repair stage buffers and one flavour swap): no pin over, worst 312.6 ps at SS
    * - 21
      - 67.2 ps at one register clock pin at TT against 60 (run full-2), on
        a leaf net of 131 um below a gate copy of a spread group.
@@ -270,25 +274,26 @@ two rows were examined and are not faults.
        under the same parent.
      - Sign-off ``clocks`` on run full-4: 14 pins over, up to 79.1 ps, on three
        leaf nets of nine skid flops each, the worst with 105 um of wire. Run
-       route-timing-3 splits those three leaves
+       route-timing-4, with the three leaves split: no pin over, worst
+       48.3 ps at TT
    * - 22
      - 18 M4 spacing markers between an ``rd_out[0]`` pin and the macro
        abutting below (run full-2).
      - Medium
      - Stacked macros stand two M4 tracks apart.
-     - Sign-off ``routing`` on run full-4: no router marker and no routing failure
+     - Sign-off ``routing`` on runs full-4 and route-timing-4: no router marker and no routing failure
    * - 23
      - 96 of 8,243 registers' names did not match the RTL (run full-2),
        because synthesis stored the unpacked counter array as three words.
      - Low
      - The array is declared packed (RTL commit a91ff3a).
-     - Sign-off ``rtl`` on run full-4: every register matches
+     - Sign-off ``rtl`` on runs full-4 and route-timing-4: every register matches
    * - 24
      - The worst SRAM read had 76.8 ps of slack at global route (run full-3)
        against row 10's 80 ps.
      - Low
      - The gate groups and balance of row 16 changed placement and clock lead, and the figure recovered without a change aimed at it.
-     - Run full-4: 79.4 ps at global route and 99.0 ps after extraction
+     - Run full-4: 79.4 ps at global route and 99.0 ps after extraction; run route-timing-4: 101.2 ps after extraction
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

@@ -169,3 +169,13 @@ that figure.
      - 4,224 after pass 1
      - -
      - route-timing-3.rst
+   * - route-timing-4
+     - a91ff3a
+     - the timing repair stage on full-4 routed from the guides, two flavour swaps, final and sign-off: SIGNOFF PASS
+     - +2.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,539
+     - route-timing-4.rst

@@ -8,69 +8,51 @@ commit drain with SEC-DED correction and a one-cycle abort. It is one flat block
 on ASAP7 at 850 MHz, built with OpenROAD-flow-scripts for synthesis and our own
 Tcl stages after it.
 
-<img src="runs/full-4/final.png" width="220" alt="routed TMOB, run full-4">
+<img src="runs/route-timing-4/final.png" width="220" alt="routed TMOB, run route-timing-4">
 
 The RTL is frozen at commit 065e1ed, with one later change that sign-off's RTL
 check called for (a91ff3a, given in the block plan under RTL freeze). The die is
 164.490 x 263.184 um (1.6:1, long side west), sized for 52% utilization by the
 frozen netlist and fixed since.
 
-The design is **not signed off**. Run full-4 took the frozen netlist to GDS with
-the rebuilt clock tree, and `make signoff` on it ended in SIGNOFF FAIL with 23
-checks passing. Three targets miss: one setup endpoint at -12.2 ps, 25 pins over
-the slew limit, and 14 register clock pins at up to 79.1 ps against 60 ps at
-TT, the worst on a leaf net of 105 um below a clock-gate copy. Each miss stands
-in `signoff/pending` with its figure.
+**`tmob` is signed off.** Run route-timing-4 took run full-4's routed block
+through the timing repair stage (three long clock leaves split, 37 flavour
+swaps, 27 hold and slew buffers, every net routed again from its global route
+to zero markers) and through the flavour-swap stage (two swaps that keep every
+wire), and `make signoff-tmob` on the result printed SIGNOFF PASS with 28
+checks passing and our own four checks passing. The figures below come from
+that run, on flow commit f1cab42; `signoff/pending` is empty.
 
-The flow now has a timing repair stage on the routed block (`make timing-eco`),
-between route repair and the final stage. On full-4 (run route-timing-3) it
-split the three long clock leaves, met setup with 37 flavour swaps, and
-repaired hold and slew with 27 buffers, on the resizer's figures. Routed
-incrementally, the 264 changed nets did not converge: the router holds every
-old wire fixed for three passes of about 30 minutes each, and twice stopped on
-a scan enable pin far from any change (DRT-1231) and started again. The stage
-now routes the whole block from its global routes, as full-4's own route did;
-that run was stopped in its first minutes to land. So full-4's sign-off
-figures below still stand.
-runs/full-4.rst and runs/route-timing-3.rst give the runs.
+The kit-update ECO (`tmob_eco`) is scripted (`make eco`) and tried up to its
+route on a copy of full-4 (run kit-eco-1); it has not been routed or signed off
+on route-timing-4's database yet, and release 1.0 is not made.
 
-The kit update is scripted up to its route (`make eco`). Run kit-eco-1 tried it
-on a copy of full-4: the raised capacitance alone takes setup to -39.0 ps on 167
-endpoints, the swap replaces 8,376 banned instances with 16,858 cells, and
-repair on global-route parasitics reaches +10.1 ps with 366 cells resized,
-leaving 27,202 nets to route. `tmob_eco` has not been signed off.
-
-Closed so far: the RTL, the bench and the model checks, the floorplan, the
-flow to GDS, and every sign-off check of full-4 apart from the three above
-(drc, lvs, routing, rtl, equiv, power, ir, goals and the rest, 23 in all).
-Open: those three misses, the route of the repair stage, the kit-update ECO's
-route and sign-off, the hand-off views of both levels, and release 1.0. The
-figures in the table come from run full-4 on commit f3c9a6a; the repair and
-kit-update figures in this section are from runs route-timing-3 and kit-eco-1
-on the commits their records give.
+Closed: the RTL, the bench and the model checks, the floorplan, the flow to
+GDS, sign-off of `tmob` with every own check, and its hand-off views. Open: the
+kit-update ECO's route and sign-off, its views, and release 1.0.
 
 ## Targets
 
-Measured by `signoff run` in run full-4 (commit f3c9a6a) unless the row
-says otherwise.
+Measured by `signoff run` in run route-timing-4 (flow commit f1cab42) unless
+the row says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | **-12.2 ps**, 1 of 18,390 endpoints, extracted | full-4 |
-| Hold at SS and FF | >= 0 | met in both modes at both corners | full-4 |
-| SLVT share of cells | <= 28% | 8.3% (our own check) | full-4 |
-| Snoop response after acceptance | <= 6 cycles | 5 (`bench_snoop_latency`) | full-4 |
-| Spill acceptance interval | one spill every second cycle | 2 (`bench_spill_interval`) | full-4 |
-| Full 512-line commit drain | <= 530 cycles | 519 (`bench_drain_cycles`) | full-4 |
-| Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order` passes in every bench run; model rule 2 | full-4, model |
-| Static IR drop per rail | <= 3% | 1.95% (13.6 mV) at the workload's 190.8 mW, every SRAM active (estimate, typical-only SRAM model) | full-4 |
-| Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um (43,291 um2), 52.8% after placement, 55.1% final | full-4 |
-| Size | about 49,000 cells | 51,924 cells synthesized; 62,408 final | full-4 |
-| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 99.0 ps after extraction (flow report, typical-only SRAM model) | full-4 |
-| Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | full-4 |
-| Clock pin slew at typical | <= 60 ps (sign-off) | **79.1 ps** at TT, 14 register clock pins over | full-4 |
-| Slew, capacitance and fanout | Liberty's limits | **25** pins over the 320 ps slew limit, up to 408.9 ps | full-4 |
-| ECO at raised wire capacitance, no banned cell | all targets | swap and repair tried without the route: 8,376 instances replaced, +10.1 ps on global-route parasitics; not routed or signed off | kit-eco-1 |
+| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +2.8 ps, extracted, both modes | route-timing-4 |
+| Hold at SS and FF | >= 0 | +15.2 ps at SS, +4.2 ps at FF, both modes | route-timing-4 |
+| SLVT share of cells | <= 28% | 8.4% (our own check) | route-timing-4 |
+| Snoop response after acceptance | <= 6 cycles | 5 (`bench_snoop_latency`) | route-timing-4 |
+| Spill acceptance interval | one spill every second cycle | 2 (`bench_spill_interval`) | route-timing-4 |
+| Full 512-line commit drain | <= 530 cycles | 519 (`bench_drain_cycles`) | route-timing-4 |
+| Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order` passes in every bench run; model rule 2 | route-timing-4, model |
+| Static IR drop per rail | <= 3% | 1.95% (13.6 mV) at the workload's 190.8 mW, every SRAM active (estimate, typical-only SRAM model) | route-timing-4 |
+| Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um (43,291 um2), 52.8% after placement, 55.1% final | route-timing-4 |
+| Size | about 49,000 cells | 51,924 cells synthesized; 62,438 final | route-timing-4 |
+| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 101.2 ps after extraction (flow report, typical-only SRAM model) | route-timing-4 |
+| Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | route-timing-4 |
+| Clock pin slew at typical | <= 60 ps (sign-off) | 48.3 ps at TT, no register clock pin over | route-timing-4 |
+| Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 312.6 ps against 320 ps at SS | route-timing-4 |
+| ECO at raised wire capacitance, no banned cell | all targets | swap and repair tried without the route on a copy of full-4: 8,376 instances replaced, +10.1 ps on global-route parasitics; not routed or signed off | kit-eco-1 |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
@@ -82,7 +64,7 @@ The SRAMs are black boxes in both.
 |---|---|
 | `make test` | the landing test: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the early sign-off on the placed database, and the floorplan check with its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement, each redone when the content of its inputs changes |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make timing-eco`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, timing repair on the routed block with a route of the changed nets, then the final database, parasitics, reports and GDS |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make timing-eco`, `make flavour-swap`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, timing repair on the routed block with a new detailed route, flavour swaps that keep every wire for what that route leaves, then the final database, parasitics, reports and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, in `build/tmob/views` |
 | `make eco`, `make eco-views` | the kit-update ECO on the frozen block's final database, in `build/tmob_eco`, and its views |
 | `make signoff` | rebuilds both levels and runs `signoff run` on `signoff/tmob.toml` and `signoff/tmob_eco.toml` with our own checks (scan shift through every chain, SLVT share, and at the first level the four-state reset check and the floorplan targets, at the second the banned-cell check); `make signoff-tmob` and `make signoff-eco` run one level |
@@ -100,7 +82,7 @@ the other stages take `NUM_CORES`.
 
 The project needs the machine's `signoff` command, which is the project's sign-off;
 only `SIGNOFF PASS` from it counts as signed off. Items that are not met yet stand
-in `signoff/pending` with their figures. It also needs OpenROAD,
+in `signoff/pending` with their figures; the list is empty for `tmob`. It also needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and GNU make. `make model` needs
 Debian's `rumur` and a C compiler, and `make kit-update` needs Python 3.
