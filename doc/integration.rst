@@ -176,8 +176,9 @@ both ``clk`` and ``aclk``, with ``scan_en`` held high. In functional mode
 ``scan_en`` is held low.
 
 Inside the block a chain of buffers at the ``aclk`` root brings its mean
-arrival onto that of ``clk``. The clock report of the final run (full-4) gives
-the latency and skew at the registers:
+arrival onto that of ``clk``. The clock report of the signed-off run
+(route-timing-4, ``build/tmob/reports/6_final_clock.rpt``) gives the latency and
+skew at the registers:
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +188,17 @@ the latency and skew at the registers:
      - SS
      - FF
    * - clk mean insertion
-     - 388.1
+     - 388.2
      - 227.7
    * - clk skew
-     - 72.7
-     - 52.3
+     - 71.1
+     - 51.2
    * - clk port registers off their mean
-     - 21.6
+     - 21.8
      - 15.5
    * - aclk mean against clk mean
-     - +0.7
-     - -8.7
+     - +0.6
+     - -8.6
 
 The Liberty views are written with propagated clocks on the extracted tree, so
 their arcs count from the ``clk`` and ``aclk`` pins and include this insertion.
@@ -332,11 +333,11 @@ takes the power of the testbench's workload run, again with every SRAM active.
    * - Sign-off ``ir``
      - 190.8
      - 1.95% (13.6 mV)
-     - full-4
+     - route-timing-4
    * - Flow, final stage
      - 179
-     - 3.31% on VDD, 3.05% on VSS (20.8 and 19.2 mV of 0.63 V)
-     - full-4
+     - 3.31% on VDD, 3.06% on VSS (20.9 and 19.3 mV of 0.63 V)
+     - route-timing-4
 
 The sign-off figure is an estimate, since the SRAMs have only a typical
 model. In a hierarchy the drops of the levels add. The 3% counts from this block's M9
@@ -346,16 +347,8 @@ budget on top.
 Open misses
 -----------
 
-The design is not signed off. Each miss stands in ``signoff/pending`` with its
-figure, and the Targets table of the project README gives every target with its
-measurement. The hand-off views of run full-4 have not been written yet, and
-they will carry these misses. The timing repair stage addresses all three
-(run route-timing-3), but its route had not finished when this page was
-written, and the kit-update ECO has not been routed or signed off.
-
-- ``tmob:slack:setup/func/SS`` stands at -12.2 ps on one endpoint of 18,390
-  (run full-4).
-- ``tmob:electrical:slew/*`` has 25 pins over the 320 ps Liberty limit at SS, up
-  to 408.9 ps (run full-4).
-- ``tmob:clocks:slew/*`` has 14 register clock pins over 60 ps at TT, up to
-  79.1 ps (run full-4).
+``tmob`` is signed off (run route-timing-4, SIGNOFF PASS) and its pending list
+is empty, so the frozen block's views carry no listed miss. Its thinnest
+margins are setup at SS (+2.8 ps), hold at FF (+4.2 ps) and data slew at SS
+(312.6 ps against 320 ps). The kit-update ECO (``tmob_eco``) has not been
+routed or signed off yet; until it is, this page describes the frozen block.
