@@ -16,3 +16,19 @@ foreach inst $kit_eco_locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Slew repair on placement estimates
+# On route-timing-4's final database, with every net's global route as the parasitics,
+# repair_design stopped with RSZ-0074 ("found route to 1 pins, expected 3") on net9318, a net
+# that the swap does not touch; on the same database without the swap it ran through, and a
+# fresh global route of every net after the swap did not help. Until the cause is found, the
+# kit-update ECO repairs slew and capacitance on the placement estimate with the updated
+# kit's layer RC, and goes back to the global-route parasitics afterwards. The flavour-swap
+# stage and sign-off judge slew on the extracted block.
+proc repair_design_with_scan_en {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+}
