@@ -179,3 +179,13 @@ that figure.
      - 0
      - 8,539
      - route-timing-4.rst
+   * - kit-eco-2
+     - a91ff3a
+     - the kit-update ECO on route-timing-4's signed-off database: swap and repair, stopped ahead of its route
+     - +15.0 (global-route estimate, 15 ps margin)
+     - 0
+     - met (global-route estimate)
+     - -
+     - -
+     - -
+     - kit-eco-2.rst

@@ -23,9 +23,16 @@ wire), and `make signoff-tmob` on the result printed SIGNOFF PASS with 28
 checks passing and our own four checks passing. The figures below come from
 that run, on flow commit f1cab42; `signoff/pending` is empty.
 
-The kit-update ECO (`tmob_eco`) is scripted (`make eco`) and tried up to its
-route on a copy of full-4 (run kit-eco-1); it has not been routed or signed off
-on route-timing-4's database yet, and release 1.0 is not made.
+The kit-update ECO (`tmob_eco`, `make eco`) has run on route-timing-4's
+signed-off database up to its route (run kit-eco-2): at the raised capacitance
+alone the block misses setup by 24.0 ps on 104 endpoints; the swap replaces
+8,376 banned instances with 16,870 cells, and repair on global-route
+parasitics reaches +15.0 ps with 403 cells sized and 21 slew buffers, leaving
+72,997 nets to route. It has not been routed or signed off, so release 1.0 is
+not made. Its slew repair runs on the placement estimate, because on
+global-route parasitics the resizer stopped with RSZ-0074 after the swap on a
+net that the swap does not touch (run kit-eco-2 gives the sessions that
+narrowed it down).
 
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of `tmob` with every own check, and its hand-off views. Open: the
@@ -52,7 +59,7 @@ the row says otherwise.
 | Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | route-timing-4 |
 | Clock pin slew at typical | <= 60 ps (sign-off) | 48.3 ps at TT, no register clock pin over | route-timing-4 |
 | Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 312.6 ps against 320 ps at SS | route-timing-4 |
-| ECO at raised wire capacitance, no banned cell | all targets | swap and repair tried without the route on a copy of full-4: 8,376 instances replaced, +10.1 ps on global-route parasitics; not routed or signed off | kit-eco-1 |
+| ECO at raised wire capacitance, no banned cell | all targets | swap and repair on route-timing-4's database without the route: 8,376 instances replaced, +15.0 ps on global-route parasitics; not routed or signed off | kit-eco-2 |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
