@@ -780,15 +780,20 @@ change:
    AND2x2 into an OA21x2, and an SLVT INVx1 an SLVT INVx2), and
    ``make kit-swap-check`` proves every entry over its whole truth table.
 4. The swap touches about half the nets, so the repair that follows takes the
-   global router's parasitics at the raised capacitance, with the global-route
-   stage's 10 ps setup margin, and repairs setup, hold, slew and register clock
-   pins at the slow and fast corners by sizing and buffering. Unchanged cells
-   are locked while the new ones are legalized.
+   global router's parasitics at the raised capacitance, with a 15 ps setup
+   margin (the 5% quantile of the step from global route to extraction was
+   -13.6 ps in run route-timing-4), and repairs setup, hold, slew and register
+   clock pins at the slow and fast corners by sizing and buffering. Slew and
+   capacitance are repaired on the placement estimate, because the resizer
+   stopped with RSZ-0074 on global-route parasitics after the swap (run
+   kit-eco-2). Unchanged cells are locked while the new ones are legalized.
 5. Only the changed nets get new global routes. The detailed route starts from
    the global routes of every net, because with the old wires kept the router
    holds them fixed for its first three passes and did not clear its markers
-   in run route-timing-3; the swap alone changes 27,202 of 73,046 nets. Fill,
-   extraction with the raised rules, GDS and the hand-off views follow.
+   in run route-timing-3; the swap alone changes 27,202 of 73,046 nets. The
+   flavour-swap stage then closes what the route leaves by swaps that keep
+   every wire, on the extraction with the raised rules. Fill, the final
+   extraction, GDS and the hand-off views follow.
 
 The ECO reports the instances it changed and their count, and equivalence to
 the frozen netlist. It has its own sign-off configuration, ``tmob_eco``, with
