@@ -83,7 +83,11 @@ The SRAMs are black boxes in both.
 
 Build results go to `build/`, which may be a link to a cache folder. The router
 runs on 14 threads (`ROUTE_THREADS`), because its result depends on the count;
-the other stages take `NUM_CORES`.
+the other stages take `NUM_CORES`. Each stage is redone when the content of its
+inputs changes, and `ROUTE_THREADS` counts as an input of every routing stage.
+The timing repair stage saves its database ahead of its detailed route
+(`<stage>_placed.odb`); `TIMING_ECO_FROM_PLACED=1` with `make timing-eco` or
+`make eco` starts from it and runs the route and what follows again.
 
 ## Tools
 
