@@ -169,6 +169,17 @@ Sign-off (``make signoff-tmob SIGNOFF_FLAGS=--record``, log
    figures: ... setup_slack_ns=0.00282 hold_slack_ns=0.00416 timed_endpoints=38136 ...
    tmob: signed off   (scan-sim, vt-share, reset-xcheck, floorplan: PASS)
 
+A run with the release bars on the same database, in a folder of its own
+(``signoff run signoff/tmob.toml --release -j 6 --out build/signoff/tmob_release_trial``),
+also passed, now comparing the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tmob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It is not release 1.0, which waits for the kit-update ECO.
+
 Worst paths at each corner and mode, from sign-off's reports
 (``build/signoff/tmob/timing/MODE/CORNER/``):
 
