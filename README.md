@@ -93,7 +93,7 @@ The timing repair stage saves its database ahead of its detailed route
 
 The project needs the machine's `signoff` command, which is the project's sign-off;
 only `SIGNOFF PASS` from it counts as signed off. Items that are not met yet stand
-in `signoff/pending` with their figures; the list is empty for `tmob`. It also needs OpenROAD,
+in `signoff/pending` with their figures. The list is empty: `tmob` has no miss, and `tmob_eco` has had no sign-off run yet, so it has no measured figure to list. It also needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and GNU make. `make model` needs
 Debian's `rumur` and a C compiler, and `make kit-update` needs Python 3.
