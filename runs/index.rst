@@ -189,3 +189,13 @@ that figure.
      - -
      - -
      - kit-eco-2.rst
+   * - rebuild-1
+     - a91ff3a
+     - route-timing-4 rebuilt from an empty build folder with ``make final``: same figures at every stage; no sign-off run
+     - +2.8
+     - 0
+     - +4.2
+     - 0
+     - 0 (router)
+     - 8,539
+     - rebuild-1.rst

@@ -23,6 +23,11 @@ wire), and `make signoff-tmob` on the result printed SIGNOFF PASS with 28
 checks passing and our own four checks passing. The figures below come from
 that run, on flow commit f1cab42; `signoff/pending` is empty.
 
+Run rebuild-1 built the block again from an empty build folder on a new
+machine (`make final`, flow commit e0d019b). Every stage gave the figures of
+full-4 and route-timing-4 to the last digit, up to the final database and its
+GDS; sign-off was not run on it again.
+
 The kit-update ECO (`tmob_eco`, `make eco`) has run on route-timing-4's
 signed-off database up to its route (run kit-eco-2): at the raised capacitance
 alone the block misses setup by 24.0 ps on 104 endpoints; the swap replaces
@@ -54,7 +59,7 @@ the row says otherwise.
 | Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order` passes in every bench run; model rule 2 | route-timing-4, model |
 | Static IR drop per rail | <= 3% | 1.95% (13.6 mV) at the workload's 190.8 mW, every SRAM active (estimate, typical-only SRAM model) | route-timing-4 |
 | Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um (43,291 um2), 52.8% after placement, 55.1% final | route-timing-4 |
-| Size | about 49,000 cells | 51,924 cells synthesized; 62,438 final | route-timing-4 |
+| Size | about 49,000 cells | 51,622 cells synthesized; 62,438 final | rebuild-1, route-timing-4 |
 | SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 101.2 ps after extraction (flow report, typical-only SRAM model) | route-timing-4 |
 | Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | route-timing-4 |
 | Clock pin slew at typical | <= 60 ps (sign-off) | 48.3 ps at TT, no register clock pin over | route-timing-4 |
