@@ -92,6 +92,16 @@ resized, 64,503 nets routed again). Its route needed 2 h 12 min, against
 The flavour-swap stage made the same two swaps (``cells swapped 2, nets
 routed again 0``, 230 s).
 
+The router's own last lines, for the first route
+(``build/tmob/logs/5_route.log``) and for the timing repair stage's route
+(``build/tmob/logs/5_3_timing_eco.log``):
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 23:07:22, elapsed time = 01:54:51, memory = 23979.14 (MB), peak = 29092.42 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 25:44:28, elapsed time = 02:08:09, memory = 26903.70 (MB), peak = 31971.89 (MB)
+
 Final
 -----
 
