@@ -45,3 +45,13 @@ eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP) $(ECO_BUILD)/
 
 eco-views: eco
 	$(ECO_MAKE) views
+
+# Extracted capacitance of two nets of the frozen block, with the installed rules (the
+# frozen block's final SPEF) and with the updated ones (the ECO stage's extraction ahead of
+# any edit): one net routed only on M2 to M5, and one mostly on M6 and M7.
+.PHONY: eco-net-cap
+eco-net-cap: eco
+	NET_CAP_DATABASE=$(TMOB_BUILD)/6_final.odb NET_CAP_BEFORE=$(TMOB_BUILD)/6_final.spef \
+	  NET_CAP_AFTER=$(ECO_BUILD)/5_4_kit_eco_before.spef NET_CAP_REPORT=$(ECO_BUILD)/reports/net_cap.rpt \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/net_cap.tcl
+	cat $(ECO_BUILD)/reports/net_cap.rpt
