@@ -249,8 +249,11 @@ proc repair_endpoints {side margin direction reason} {
       -group_path_count 100000 -endpoint_path_count 1]
     if {![llength $ends]} break
     puts "flavour_swap: $reason round [expr {$round + 1}], [llength $ends] endpoints under $margin ps"
-    foreach path_end $ends {
-      set pin [get_pins [get_full_name [$path_end pin]]]
+    # A swap updates the timing and frees the path ends found before it, so the round keeps
+    # only their pins' names.
+    set names [lmap path_end $ends {get_full_name [$path_end pin]}]
+    foreach name $names {
+      set pin [get_pins $name]
       set gain_script [list get_property $pin $property]
       if {[uplevel #0 $gain_script] >= $margin} continue
       set worst [find_timing_paths -to $pin -path_delay $side -endpoint_path_count 1]
