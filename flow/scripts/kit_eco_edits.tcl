@@ -25,10 +25,15 @@ check_placement -verbose
 # kit-update ECO repairs slew and capacitance on the placement estimate with the updated
 # kit's layer RC, and goes back to the global-route parasitics afterwards. The flavour-swap
 # stage and sign-off judge slew on the extracted block.
+# The global router's incremental mode stays open around the repair, so that the nets of the
+# buffers it inserts get global routes. Without it (run kit-eco-3) eight of them got none, and
+# the detailed route, which routes nets from their guides, left them without wires.
 proc repair_design_with_scan_en {} {
   estimate_parasitics -placement
+  global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
+  global_route -end_incremental
   estimate_parasitics -global_routing
 }
