@@ -176,29 +176,42 @@ both ``clk`` and ``aclk``, with ``scan_en`` held high. In functional mode
 ``scan_en`` is held low.
 
 Inside the block a chain of buffers at the ``aclk`` root brings its mean
-arrival onto that of ``clk``. The clock report of the signed-off run
-(route-timing-4, ``build/tmob/reports/6_final_clock.rpt``) gives the latency and
-skew at the registers:
+arrival onto that of ``clk``. The clock reports of the signed-off runs
+(``build/tmob/reports/6_final_clock.rpt`` of route-timing-4 for ``tmob``, and
+``build/tmob_eco/reports/6_final_clock.rpt`` of kit-eco-3 for ``tmob_eco``)
+give the latency and skew at the registers. The ECO leaves the tree as it is;
+its wires on M2 to M5 carry the update's 10% more capacitance, which adds about
+9 ps of insertion at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 15 15 15 15
 
    * - Figure (ps)
-     - SS
-     - FF
+     - ``tmob`` SS
+     - ``tmob`` FF
+     - ``tmob_eco`` SS
+     - ``tmob_eco`` FF
    * - clk mean insertion
      - 388.2
      - 227.7
+     - 397.7
+     - 233.1
    * - clk skew
      - 71.1
      - 51.2
+     - 75.6
+     - 54.9
    * - clk port registers off their mean
      - 21.8
      - 15.5
+     - 21.7
+     - 16.0
    * - aclk mean against clk mean
      - +0.6
      - -8.6
+     - -7.3
+     - -13.3
 
 The Liberty views are written with propagated clocks on the extracted tree, so
 their arcs count from the ``clk`` and ``aclk`` pins and include this insertion.
@@ -338,6 +351,14 @@ takes the power of the testbench's workload run, again with every SRAM active.
      - 179
      - 3.31% on VDD, 3.06% on VSS (20.9 and 19.3 mV of 0.63 V)
      - route-timing-4
+   * - Sign-off ``ir``, kit-update ECO
+     - 191.8
+     - 1.95% (13.7 mV) on VSS, 1.80% on VDD
+     - kit-eco-3 (not signed off)
+   * - Flow, final stage, kit-update ECO
+     - 
+     - 3.47% on VDD, 3.21% on VSS (21.9 and 20.2 mV of 0.63 V)
+     - kit-eco-3
 
 The sign-off figure is an estimate, since the SRAMs have only a typical
 model. In a hierarchy the drops of the levels add. The 3% counts from this block's M9
@@ -347,8 +368,26 @@ budget on top.
 Open misses
 -----------
 
-``tmob`` is signed off (run route-timing-4, SIGNOFF PASS) and its pending list
-is empty, so the frozen block's views carry no listed miss. Its thinnest
-margins are setup at SS (+2.8 ps), hold at FF (+4.2 ps) and data slew at SS
-(312.6 ps against 320 ps). The kit-update ECO (``tmob_eco``) has not been
-routed or signed off yet; until it is, this page describes the frozen block.
+``tmob`` is signed off (run route-timing-4, SIGNOFF PASS) and has no row in
+``signoff/pending``, so the frozen block's views carry no listed miss. Its
+thinnest margins are setup at SS (+2.8 ps), hold at FF (+4.2 ps) and data slew
+at SS (312.6 ps against 320 ps).
+
+The kit-update ECO (``tmob_eco``, run kit-eco-3) is routed but not signed off,
+and its views are not written. Sign-off failed routing, LVS and parasitics on
+eight nets of slew buffers that the route left without wires; the cause is
+fixed in the flow and the ECO is to be routed again. On that run its timing at
+the raised capacitance passed with setup +1.7 ps at SS, hold +4.6 ps at FF and
+a worst data slew of 318.8 ps against 320 ps, thinner than the frozen block's.
+Until it is signed off, the frozen block's views are the ones to integrate, and
+a top that takes the ECO must expect its clock insertion to grow by about 9 ps
+at SS (table under Clocks).
+
+The Liberty views' own path reports (``tmob_slow.paths.rpt``) show the worst
+hold at SS as -10.7 ps, from ``scan_in[15]`` to the scan input of
+``u_axi_regs.axi_rdata[2]``. That session drives the ports with ideal edges,
+since the views are written without the driving cell; sign-off, with the
+``BUFx4_ASAP7_75t_R`` driver, finds no hold miss at SS (worst +15.2 ps, on
+another path). The view carries the input's
+hold check, so the top's own driver and wire delay on ``scan_in[15]`` must cover
+it.

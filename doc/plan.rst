@@ -786,7 +786,10 @@ change:
    clock pins at the slow and fast corners by sizing and buffering. Slew and
    capacitance are repaired on the placement estimate, because the resizer
    stopped with RSZ-0074 on global-route parasitics after the swap (run
-   kit-eco-2). Unchanged cells are locked while the new ones are legalized.
+   kit-eco-2), with the global router's incremental mode open around it so that
+   the nets of new buffers get global routes (in run kit-eco-3 eight of them got
+   none and were left unrouted). Unchanged cells are locked while the new ones
+   are legalized.
 5. Only the changed nets get new global routes. The detailed route starts from
    the global routes of every net, because with the old wires kept the router
    holds them fixed for its first three passes and did not clear its markers

@@ -199,3 +199,13 @@ that figure.
      - 0 (router)
      - 8,539
      - rebuild-1.rst
+   * - kit-eco-3
+     - a91ff3a
+     - the kit-update ECO on the frozen block: swap, repair, route of every net, 20 flavour swaps, final; SIGNOFF FAIL on 8 nets left without wires
+     - +1.7
+     - 0
+     - +4.6
+     - 0
+     - 0 (router), 8 nets unrouted
+     - 9,085
+     - kit-eco-3.rst

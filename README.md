@@ -21,27 +21,33 @@ swaps, 27 hold and slew buffers, every net routed again from its global route
 to zero markers) and through the flavour-swap stage (two swaps that keep every
 wire), and `make signoff-tmob` on the result printed SIGNOFF PASS with 28
 checks passing and our own four checks passing. The figures below come from
-that run, on flow commit f1cab42; `signoff/pending` is empty.
+that run, on flow commit f1cab42; `signoff/pending` has no row for `tmob`.
 
 Run rebuild-1 built the block again from an empty build folder on a new
 machine (`make final`, flow commit e0d019b). Every stage gave the figures of
 full-4 and route-timing-4 to the last digit, up to the final database and its
 GDS; sign-off was not run on it again.
 
-The kit-update ECO (`tmob_eco`, `make eco`) has run on route-timing-4's
-signed-off database up to its route (run kit-eco-2): at the raised capacitance
-alone the block misses setup by 24.0 ps on 104 endpoints; the swap replaces
-8,376 banned instances with 16,870 cells, and repair on global-route
-parasitics reaches +15.0 ps with 403 cells sized and 21 slew buffers, leaving
-72,997 nets to route. It has not been routed or signed off, so release 1.0 is
-not made. Its slew repair runs on the placement estimate, because on
-global-route parasitics the resizer stopped with RSZ-0074 after the swap on a
-net that the swap does not touch (run kit-eco-2 gives the sessions that
-narrowed it down).
+The kit-update ECO (`tmob_eco`, `make eco`) is routed but **not signed off**
+(run kit-eco-3, flow commit 3a3f299). The swap replaces 8,376 banned instances
+of 30 masters with 16,870 cells, repair on global-route parasitics at the raised
+capacitance sizes 403 cells and adds 21 slew buffers, every net is routed again
+from its global route to zero router markers, and 20 flavour swaps that keep
+every wire take the extracted block from -29.0 ps to +1.7 ps of setup and 18
+slew misses to none. `make signoff-eco` printed SIGNOFF FAIL with 26 checks
+passing: timing at the raised capacitance (+1.7 ps setup at SS, +4.6 ps hold at
+FF), equivalence with the frozen netlist, the frozen pins and outline, the
+updated Liberty without any banned master, IR drop (1.95%) and our own three
+checks pass. Routing, LVS and parasitics fail on one fault: eight nets of the
+slew buffers got no global route, so the detailed route left them without
+wires. Flow commit e961c57 fixes the cause in the ECO's edit script (a scratch
+run of the stage shows no such net any more); the ECO has to be routed and
+signed off again, and release 1.0 is not made. The three misses stand in
+`signoff/pending`.
 
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of `tmob` with every own check, and its hand-off views. Open: the
-kit-update ECO's route and sign-off, its views, and release 1.0.
+kit-update ECO's second route and its sign-off, its views, and release 1.0.
 
 ## Targets
 
@@ -64,7 +70,7 @@ the row says otherwise.
 | Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | route-timing-4 |
 | Clock pin slew at typical | <= 60 ps (sign-off) | 48.3 ps at TT, no register clock pin over | route-timing-4 |
 | Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 312.6 ps against 320 ps at SS | route-timing-4 |
-| ECO at raised wire capacitance, no banned cell | all targets | swap and repair on route-timing-4's database without the route: 8,376 instances replaced, +15.0 ps on global-route parasitics; not routed or signed off | kit-eco-2 |
+| ECO at raised wire capacitance, no banned cell | all targets | SIGNOFF FAIL: 8 nets without wires (routing, lvs, parasitics); setup +1.7 ps at SS, hold +15.8 ps at SS and +4.6 ps at FF, worst slew 318.8 ps of 320, no banned instance, equivalence to the frozen netlist proved; 16,870 cells added, 8,376 removed, 227 resized, 22 moved (sign-off's count) | kit-eco-3 |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
@@ -84,6 +90,7 @@ The SRAMs are black boxes in both.
 | `make function` | the sign-off function checks on the RTL alone |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make kit-update`, `make check-banned` | the kit update derived from the installed kit into `build/kit_update`, and the check for banned masters in the final netlist (`make check-banned-selftest` shows it failing on one swapped cell) |
+| `make eco-net-cap` | the extracted capacitance of one net routed only on M2 to M5 and one mostly on M6 and M7, with the installed and the updated extraction rules, in `build/tmob_eco/reports/net_cap.rpt` |
 | `make kit-swap-check` | proves each entry of the banned-cell replacement map over its whole truth table, and shows the proof failing on a map with two pins swapped |
 
 Build results go to `build/`, which may be a link to a cache folder. The router
@@ -98,7 +105,7 @@ The timing repair stage saves its database ahead of its detailed route
 
 The project needs the machine's `signoff` command, which is the project's sign-off;
 only `SIGNOFF PASS` from it counts as signed off. Items that are not met yet stand
-in `signoff/pending` with their figures. The list is empty: `tmob` has no miss, and `tmob_eco` has had no sign-off run yet, so it has no measured figure to list. It also needs OpenROAD,
+in `signoff/pending` with their figures. `tmob` has no miss. `tmob_eco` has three rows, all from the eight unrouted nets of run kit-eco-3. It also needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and GNU make. `make model` needs
 Debian's `rumur` and a C compiler, and `make kit-update` needs Python 3.
