@@ -191,7 +191,7 @@ that figure.
      - kit-eco-2.rst
    * - rebuild-1
      - a91ff3a
-     - route-timing-4 rebuilt from an empty build folder with ``make final``: same figures at every stage; no sign-off run
+     - route-timing-4 rebuilt from an empty build folder with ``make final``: same figures at every stage; SIGNOFF PASS
      - +2.8
      - 0
      - +4.2

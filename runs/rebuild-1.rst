@@ -121,14 +121,29 @@ The correlation from global route to extraction
 -0.0 ps, standard deviation 9.7 ps, 5% quantile -13.6 ps, 1% quantile
 -20.8 ps.
 
-What was not run
-----------------
+Sign-off
+--------
 
-Sign-off was not run on this database. Its inputs, the final database, GDS
-and netlist, come from the same committed files and gave the same figures
-at every stage, but only a new ``make signoff`` counts, and it runs with the
-kit-update ECO. The GDS was written (``make final``), and the hand-off views
-were not written again.
+In the next session, ``make signoff-tmob SIGNOFF_FLAGS=--record NUM_CORES=1``
+ran on this database (flow commit fcd0b7d, one job beside the kit-update ECO's
+route, 4 h 14 min; log ``build/tmob/logs/signoff.log``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 4783 s
+   PASS  lvs          7 of 7 items passed, 1206 s
+   PASS  drc          3 of 3 items passed, 14768 s
+   PASS  mutants      2 of 2 items passed, 15238 s
+   figures: ... cell_area_um2=8538.6 wire_length_um=6.5023e+05 power_mw=190.77 period_ns=1.176 setup_slack_ns=0.00282 hold_slack_ns=0.00416 ...
+   SIGNOFF PASS tmob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Our own four checks passed (scan shift, SLVT share, reset check, floorplan).
+The run wrote its figures to ``runs/signoff.csv``, and they equal
+route-timing-4's, so the file did not change. The same session fixed the
+flavour-swap stage's script (flow commit 3a3f299, run kit-eco-3); ``make``
+redid that stage of this block, which wrote a database equal byte for byte to
+this run's, and nothing after it. ``make views`` wrote the hand-off views again
+into ``build/tmob/views``.
 
 The size row of the README gave 51,924 synthesized cells, which no record
 backs. The figure is now this run's 51,622.
