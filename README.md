@@ -32,8 +32,8 @@ and the same figures (flow commit fcd0b7d).
 The kit-update ECO (`tmob_eco`, `make eco`) is routed but **not signed off**
 (run kit-eco-3, flow commit 3a3f299). The swap replaces 8,376 banned instances
 of 30 masters with 16,870 cells, repair on global-route parasitics at the raised
-capacitance sizes 403 cells and adds 21 slew buffers, every net is routed again
-from its global route to zero router markers, and 20 flavour swaps that keep
+capacitance sizes 403 cells and adds 21 slew buffers, every net with a global
+route is routed again from it to zero router markers, and 20 flavour swaps that keep
 every wire take the extracted block from -29.0 ps to +1.7 ps of setup and 18
 slew misses to none. `make signoff-eco` printed SIGNOFF FAIL with 26 checks
 passing: timing at the raised capacitance (+1.7 ps setup at SS, +4.6 ps hold at
