@@ -145,5 +145,17 @@ redid that stage of this block, which wrote a database equal byte for byte to
 this run's, and nothing after it. ``make views`` wrote the hand-off views again
 into ``build/tmob/views``.
 
+The release bars were then run on this database from a clean tree at commit
+f3f62bd (``signoff run signoff/tmob.toml --release -j 14 --out
+build/signoff/tmob_release``, 33 min), with the figures compared against
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tmob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 waits for the kit-update ECO, so no tag was set.
+
 The size row of the README gave 51,924 synthesized cells, which no record
 backs. The figure is now this run's 51,622.

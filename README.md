@@ -27,7 +27,9 @@ Run rebuild-1 built the block again from an empty build folder on a new
 machine (`make final`, flow commit e0d019b). Every stage gave the figures of
 full-4 and route-timing-4 to the last digit, up to the final database and its
 GDS, and `make signoff-tmob` on it printed SIGNOFF PASS again with 28 checks
-and the same figures (flow commit fcd0b7d).
+and the same figures (flow commit fcd0b7d). `signoff run signoff/tmob.toml
+--release` on it, from a clean tree at commit f3f62bd, printed SIGNOFF PASS with
+29 checks.
 
 The kit-update ECO (`tmob_eco`, `make eco`) is routed but **not signed off**
 (run kit-eco-3, flow commit 3a3f299). The swap replaces 8,376 banned instances
