@@ -71,10 +71,12 @@ timing-eco: $(TMOB_BUILD)/$(ECO_STAGE).odb
 export SWAP_STAGE := $(ECO_STAGE)_vt
 export FLAVOUR_SWAP_SETUP_MARGIN ?= 1
 export FLAVOUR_SWAP_HOLD_MARGIN ?= 1
+# Every SRAM read path keeps 80 ps of setup slack at SS (design review 10).
+export FLAVOUR_SWAP_SRAM_MARGIN ?= 80
 $(TMOB_BUILD)/$(ECO_STAGE).spef: $(TMOB_BUILD)/$(ECO_STAGE).odb ;
 $(eval $(call openroad_stage,$(SWAP_STAGE),flavour_swap.tcl,$(TMOB_BUILD)/$(ECO_STAGE).odb \
   $(TMOB_BUILD)/$(ECO_STAGE).spef $(TMOB_FUNC_SDC) $(TIMING_SUMMARY),\
-  $(FLAVOUR_SWAP_SETUP_MARGIN) $(FLAVOUR_SWAP_HOLD_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
+  $(FLAVOUR_SWAP_SETUP_MARGIN) $(FLAVOUR_SWAP_HOLD_MARGIN) $(FLAVOUR_SWAP_SRAM_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
 
 flavour-swap: $(TMOB_BUILD)/$(SWAP_STAGE).odb
 

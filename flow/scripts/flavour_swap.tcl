@@ -7,6 +7,7 @@
 # timing repair stage's route left, by such swaps alone and with no route:
 #   setup endpoints at SS, by a faster flavour on a cell of the path;
 #   hold endpoints at SS and FF, by a slower flavour on the launch flop or a data-path cell;
+#   SRAM read paths under design review 10's margin, by a faster flavour on a cell of the path;
 #   pins over the slew limit, by a faster flavour on their driver;
 #   register clock pins over the limit, by a faster flavour on their leaf buffer.
 # A swap stays only if the figure it was made for improves, no other pin of the cell falls
@@ -40,6 +41,7 @@ set_propagated_clock [all_clocks]
 
 set setup_margin $::env(FLAVOUR_SWAP_SETUP_MARGIN)
 set hold_margin $::env(FLAVOUR_SWAP_HOLD_MARGIN)
+set sram_margin $::env(FLAVOUR_SWAP_SRAM_MARGIN)
 set clock_slew_limit $::env(TIMING_ECO_CLOCK_SLEW)
 # The specification allows up to 28% SLVT cells; the swaps stop short of 25%.
 set slvt_cap 0.25
@@ -282,6 +284,51 @@ proc repair_endpoints {side margin direction reason} {
   return [llength $left]
 }
 
+# SRAM read paths under their margin
+# Design review 10 keeps at least 80 ps of setup slack at SS on every SRAM read path, for the
+# SRAMs' typical-only model. For each macro whose worst path through its outputs is under the
+# margin, that path's cells are tried as for a setup endpoint, with the macro's worst read
+# slack as the figure to raise.
+proc sram_read_slack {outputs} {
+  set path [find_timing_paths -corner slow -path_delay max -through $outputs]
+  if {$path eq ""} {
+    return 1e30
+  }
+  return [get_property $path slack]
+}
+
+proc repair_sram_reads {margin} {
+  set left 0
+  foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set gain_script [list sram_read_slack $outputs]
+    if {[uplevel #0 $gain_script] >= $margin} continue
+    set name [get_full_name $macro]
+    for {set round 0} {$round < 3 && [uplevel #0 $gain_script] < $margin} {incr round} {
+      set worst [find_timing_paths -corner slow -path_delay max -through $outputs]
+      lassign [path_cells $worst] data capture
+      set trials {}
+      foreach cell $data {
+        foreach to [flavour_options $cell faster] {
+          lappend trials [list $cell $to]
+        }
+      }
+      foreach to [flavour_options $capture any] {
+        lappend trials [list $capture $to]
+      }
+      foreach trial $trials {
+        if {[uplevel #0 $gain_script] >= $margin} break
+        try_swap {*}$trial $gain_script "SRAM read $name"
+      }
+    }
+    if {[uplevel #0 $gain_script] < $margin} {
+      puts [format "flavour_swap: SRAM read %s left at %.1f ps" $name [uplevel #0 $gain_script]]
+      incr left
+    }
+  }
+  return $left
+}
+
 # Pins over the slew limit: their drivers, faster
 proc slew_pins {} {
   tee -quiet -variable report {report_check_types -max_slew -violators -digits 3}
@@ -345,6 +392,7 @@ dict for {name value} $before {
 # Swaps
 repair_endpoints max $setup_margin faster setup
 repair_endpoints min $hold_margin slower hold
+repair_sram_reads $sram_margin
 repair_slew
 repair_clock_pins
 # Setup once more, since hold and slew swaps can take from it within the margin
