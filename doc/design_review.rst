@@ -293,7 +293,7 @@ two rows were examined and are not faults.
        against row 10's 80 ps.
      - Low
      - The gate groups and balance of row 16 changed placement and clock lead, and the figure recovered without a change aimed at it.
-     - Run full-4: 79.4 ps at global route and 99.0 ps after extraction; run route-timing-4: 101.2 ps after extraction; run kit-eco-3 (kit-update ECO, raised capacitance, not signed off): 81.0 ps after extraction
+     - Run full-4: 79.4 ps at global route and 99.0 ps after extraction; run route-timing-4: 101.2 ps after extraction; run kit-eco-3 (kit-update ECO, raised capacitance, not signed off): 81.0 ps after extraction; run kit-eco-4 (kit-update ECO, signed off): 79.2 ps after its route, and 80.5 ps after one flavour swap on the path, made by the flavour-swap stage's step for SRAM reads under 80 ps (flow commit 8694b99)
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

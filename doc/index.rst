@@ -14,3 +14,4 @@ block on ASAP7 at 850 MHz.
    verification
    model
    design_review
+   release

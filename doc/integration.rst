@@ -178,7 +178,7 @@ both ``clk`` and ``aclk``, with ``scan_en`` held high. In functional mode
 Inside the block a chain of buffers at the ``aclk`` root brings its mean
 arrival onto that of ``clk``. The clock reports of the signed-off runs
 (``build/tmob/reports/6_final_clock.rpt`` of route-timing-4 for ``tmob``, and
-``build/tmob_eco/reports/6_final_clock.rpt`` of kit-eco-3 for ``tmob_eco``)
+``build/tmob_eco/reports/6_final_clock.rpt`` of kit-eco-4 for ``tmob_eco``)
 give the latency and skew at the registers. The ECO leaves the tree as it is;
 its wires on M2 to M5 carry the update's 10% more capacitance, which adds about
 9 ps of insertion at SS.
@@ -195,23 +195,23 @@ its wires on M2 to M5 carry the update's 10% more capacitance, which adds about
    * - clk mean insertion
      - 388.2
      - 227.7
-     - 397.7
-     - 233.1
+     - 397.5
+     - 232.9
    * - clk skew
      - 71.1
      - 51.2
-     - 75.6
-     - 54.9
+     - 75.7
+     - 55.2
    * - clk port registers off their mean
      - 21.8
      - 15.5
-     - 21.7
-     - 16.0
+     - 20.7
+     - 15.4
    * - aclk mean against clk mean
      - +0.6
      - -8.6
-     - -7.3
-     - -13.3
+     - -7.1
+     - -13.1
 
 The Liberty views are written with propagated clocks on the extracted tree, so
 their arcs count from the ``clk`` and ``aclk`` pins and include this insertion.
@@ -354,11 +354,11 @@ takes the power of the testbench's workload run, again with every SRAM active.
    * - Sign-off ``ir``, kit-update ECO
      - 191.8
      - 1.95% (13.7 mV) on VSS, 1.80% on VDD
-     - kit-eco-3 (not signed off)
+     - kit-eco-4
    * - Flow, final stage, kit-update ECO
      - 
-     - 3.47% on VDD, 3.21% on VSS (21.9 and 20.2 mV of 0.63 V)
-     - kit-eco-3
+     - 3.47% on VDD, 3.21% on VSS (21.8 and 20.2 mV of 0.63 V)
+     - kit-eco-4
 
 The sign-off figure is an estimate, since the SRAMs have only a typical
 model. In a hierarchy the drops of the levels add. The 3% counts from this block's M9
@@ -373,21 +373,21 @@ Open misses
 thinnest margins are setup at SS (+2.8 ps), hold at FF (+4.2 ps) and data slew
 at SS (312.6 ps against 320 ps).
 
-The kit-update ECO (``tmob_eco``, run kit-eco-3) is routed but not signed off,
-and its views are not written. Sign-off failed routing, LVS and parasitics on
-eight nets of slew buffers that the route left without wires; the cause is
-fixed in the flow and the ECO is to be routed again. On that run its timing at
-the raised capacitance passed with setup +1.7 ps at SS, hold +4.6 ps at FF and
-a worst data slew of 318.8 ps against 320 ps, thinner than the frozen block's.
-Until it is signed off, the frozen block's views are the ones to integrate, and
-a top that takes the ECO must expect its clock insertion to grow by about 9 ps
-at SS (table under Clocks).
+The kit-update ECO (``tmob_eco``, run kit-eco-4) is signed off (SIGNOFF PASS)
+and has no row in ``signoff/pending`` either. Its margins are thinner than the
+frozen block's: setup +1.1 ps at SS, hold +5.0 ps at FF and data slew 313.1 ps
+against 320 ps at SS, and its worst SRAM read has 80.5 ps of setup slack
+against design review 10's 80 ps (flow report, typical-only SRAM model). A top
+that moves from the frozen block's views to the ECO's must expect its clock
+insertion to grow by about 9 ps at SS (table under Clocks); the pins, the
+outline and the function are the same.
 
-The Liberty views' own path reports (``tmob_slow.paths.rpt``) show the worst
-hold at SS as -10.7 ps, from ``scan_in[15]`` to the scan input of
-``u_axi_regs.axi_rdata[2]``. That session drives the ports with ideal edges,
+The frozen block's Liberty views' own path reports (``tmob_slow.paths.rpt``)
+show the worst hold at SS as -10.7 ps, from ``scan_in[15]`` to the scan input
+of ``u_axi_regs.axi_rdata[2]``; the ECO's views (``make eco-views``, run
+kit-eco-4) show the same path at +0.2 ps. That session drives the ports with ideal edges,
 since the views are written without the driving cell; sign-off, with the
-``BUFx4_ASAP7_75t_R`` driver, finds no hold miss at SS (worst +15.2 ps, on
-another path). The view carries the input's
+``BUFx4_ASAP7_75t_R`` driver, finds no hold miss at SS (worst +15.2 ps on
+``tmob`` and +17.3 ps on ``tmob_eco``, on other paths). The view carries the input's
 hold check, so the top's own driver and wire delay on ``scan_in[15]`` must cover
 it.

@@ -795,7 +795,9 @@ change:
    holds them fixed for its first three passes and did not clear its markers
    in run route-timing-3; the swap alone changes 27,202 of 73,046 nets. The
    flavour-swap stage then closes what the route leaves by swaps that keep
-   every wire, on the extraction with the raised rules. Fill, the final
+   every wire, on the extraction with the raised rules, and brings each SRAM
+   read path back to design review 10's 80 ps of setup slack (in run kit-eco-4
+   one swap took the worst from 79.2 to 80.5 ps). Fill, the final
    extraction, GDS and the hand-off views follow.
 
 The ECO reports the instances it changed and their count, and equivalence to

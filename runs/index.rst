@@ -209,3 +209,13 @@ that figure.
      - 0 (router), 8 nets unrouted
      - 9,085
      - kit-eco-3.rst
+   * - kit-eco-4
+     - a91ff3a
+     - the kit-update ECO routed again after the fix of the unrouted buffer nets, 22 flavour swaps (one for an SRAM read), final; SIGNOFF PASS
+     - +1.1
+     - 0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 9,085
+     - kit-eco-4.rst

@@ -34,9 +34,10 @@ figures again:
    [INFO RSZ-0038] Inserted 21 buffers in 11 nets.
    timing_eco: 72997 nets lose their wires
 
-The change list of the stage, against the frozen final database, is committed as
-``runs/kit-eco-3/changes.rpt`` (written by ``flow/scripts/timing_eco.tcl``, one
-line an instance):
+The change list of the stage, against the frozen final database, was written by
+``flow/scripts/timing_eco.tcl``, one line an instance. Run kit-eco-4 wrote the
+same list again, line for line, and it is committed once, as
+``runs/kit-eco-4/changes.rpt``:
 
 .. code-block:: text
 
@@ -266,3 +267,6 @@ from one whose new wires follow the old path was not looked into.
 The ``--record`` run also wrote the 15 ``tmob_eco`` figures into
 ``runs/signoff.csv``. They were not committed, since they come from a run that
 did not pass, and the next sign-off of the ECO records its own.
+
+Run kit-eco-4 routed the ECO again with the fix of flow commit e961c57 and
+signed it off.

@@ -1,0 +1,148 @@
+Release 1.0
+===========
+
+Release 1.0 hands off two levels of the TMOB: ``tmob``, the block as frozen and
+signed off on the installed kit, and ``tmob_eco``, the same block brought onto
+the updated kit (banned masters, 10% more wire capacitance on M2 to M5) by the
+kit-update ECO, with no RTL change. Both come from RTL a91ff3a. The tag
+``v1.0`` stands on the commit that first carries this page, and
+``signoff run --release`` of both levels is run on that commit from a clean
+tree; the section Release runs gives their verdicts.
+
+What each level passed
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Level
+     - Database
+     - Sign-off
+   * - ``tmob``
+     - run route-timing-4 (flow commit f1cab42), built again from an empty
+       build folder to the last digit as run rebuild-1 (flow commit e0d019b)
+     - ``make signoff-tmob SIGNOFF_FLAGS=--record`` on rebuild-1's database
+       (flow commit fcd0b7d): SIGNOFF PASS, 28 checks, figures equal to
+       ``runs/signoff.csv``; our own four checks pass (scan shift through all
+       16 chains, SLVT share, four-state reset check, floorplan). The flow
+       commits after fcd0b7d redid only the flavour-swap stage of this level,
+       which wrote its database byte for byte as before (runs kit-eco-3 and
+       kit-eco-4).
+   * - ``tmob_eco``
+     - run kit-eco-4 (flow commit 8694b99), from rebuild-1's final database
+     - ``make signoff-eco SIGNOFF_FLAGS=--record`` (flow commit 8694b99):
+       SIGNOFF PASS, 29 checks, with ``[frozen]`` pins and outline, equivalence
+       with the frozen netlist, and corners on the updated Liberty and
+       extraction rules; our own three checks pass (scan shift, SLVT share, no
+       banned master).
+
+Figures
+-------
+
+Sign-off's figures unless the row says otherwise; SS is the slow corner with
+OCV and uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit
+     - ``tmob`` (route-timing-4, rebuild-1)
+     - ``tmob_eco`` (kit-eco-4)
+   * - Setup slack, SS, 850 MHz
+     - at least 0
+     - +2.8 ps
+     - +1.1 ps
+   * - Hold slack, SS and FF
+     - at least 0
+     - +15.2 ps, +4.2 ps
+     - +17.3 ps, +5.0 ps
+   * - Worst data slew, SS
+     - at most 320 ps
+     - 312.6 ps
+     - 313.1 ps
+   * - Register clock pin slew, TT
+     - at most 60 ps
+     - 48.3 ps
+     - 48.8 ps
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.95%
+     - 1.95%
+   * - Power on the bench's workload
+     - 
+     - 190.8 mW
+     - 191.8 mW
+   * - SLVT share (our own check)
+     - at most 28%
+     - 8.4%
+     - 8.3%
+   * - Worst SRAM read setup slack (flow report)
+     - at least 80 ps (design review 10)
+     - 101.2 ps
+     - 80.5 ps
+   * - Cells placed, cell area
+     - 
+     - 62,438, 8,538.6 um²
+     - 70,932, 9,084.7 um²
+   * - Wire length
+     - 
+     - 650,232 um
+     - 655,776 um
+   * - Drain of 512 lines, snoop latency, spill interval (bench)
+     - 530 cycles, 6 cycles, 2 cycles
+     - 519, 5, 2
+     - 519, 5, 2
+   * - Die
+     - 1.6:1, 52% utilization
+     - 164.490 x 263.184 um
+     - the same (``frozen`` outline: 0 changes)
+
+The ECO's change count
+----------------------
+
+Sign-off's ``frozen`` figures against the frozen final database (run
+kit-eco-4): 16,870 cells added, 8,376 removed, 228 resized, 22 moved and
+51,134 nets rerouted. The list of the changed instances is
+``runs/kit-eco-4/changes.rpt`` (written by ``flow/scripts/timing_eco.tcl``,
+one line an instance) and ``runs/kit-eco-4/flavour_swaps.rpt`` (written by
+``flow/scripts/flavour_swap.tcl``).
+
+Views
+-----
+
+``make views`` and ``make eco-views`` write each level's GDS, abstract LEF,
+Liberty at SS and FF (each corner in a session of its own, from an SDC without
+the ports' driving cell), netlist, SPEF and SDC into ``build/tmob/views`` and
+``build/tmob_eco/views``. The integration page gives what the L2, ring stop
+and AXI sides need from them.
+
+Release runs
+------------
+
+``signoff run signoff/tmob.toml --release`` and ``signoff run
+signoff/tmob_eco.toml --release`` on the tagged commit, from a clean tree,
+with the figures compared against ``runs/signoff.csv``. Their verdicts are
+added to this page in the commit after the tag.
+
+Open
+----
+
+- Thin margins. ``tmob``: setup +2.8 ps, hold +4.2 ps at FF. ``tmob_eco``:
+  setup +1.1 ps, hold +5.0 ps at FF, worst SRAM read 80.5 ps against 80.
+  Both are signed off, but a change to the kit's models or to the top's
+  port budgets has little room.
+- The SRAMs have only a typical model, so every SRAM-based figure (the read
+  slack, power and IR drop) is an estimate.
+- DRC ran on 92 of the die's 459 windows, as sign-off draws them, and LVS
+  traces metal and vias to the cell pins with no device extraction, since
+  the kit has no LVS deck; the SRAMs are black boxes in both.
+- The Liberty views' own path reports show -10.7 ps of hold at SS on
+  ``scan_in[15]`` of ``tmob`` with ideal input edges, and +0.2 ps on
+  ``tmob_eco``; sign-off, with the port's driving cell, finds no miss. The top's driver and wire on that port
+  must cover it (integration page, Open misses).
+- The flavour-swap stage times functional mode only, and the flow has no
+  check of its own for a net with pins and no wires; sign-off's routing, lvs
+  and parasitics checks found the one such fault (run kit-eco-3).

@@ -9,6 +9,7 @@ on ASAP7 at 850 MHz, built with OpenROAD-flow-scripts for synthesis and our own
 Tcl stages after it.
 
 <img src="runs/route-timing-4/final.png" width="220" alt="routed TMOB, run route-timing-4">
+<img src="runs/kit-eco-4/final.png" width="220" alt="the kit-update ECO, run kit-eco-4">
 
 The RTL is frozen at commit 065e1ed, with one later change that sign-off's RTL
 check called for (a91ff3a, given in the block plan under RTL freeze). The die is
@@ -31,26 +32,35 @@ and the same figures (flow commit fcd0b7d). `signoff run signoff/tmob.toml
 --release` on it, from a clean tree at commit f3f62bd, printed SIGNOFF PASS with
 29 checks.
 
-The kit-update ECO (`tmob_eco`, `make eco`) is routed but **not signed off**
-(run kit-eco-3, flow commit 3a3f299). The swap replaces 8,376 banned instances
-of 30 masters with 16,870 cells, repair on global-route parasitics at the raised
-capacitance sizes 403 cells and adds 21 slew buffers, every net with a global
-route is routed again from it to zero router markers, and 20 flavour swaps that keep
-every wire take the extracted block from -29.0 ps to +1.7 ps of setup and 18
-slew misses to none. `make signoff-eco` printed SIGNOFF FAIL with 26 checks
-passing: timing at the raised capacitance (+1.7 ps setup at SS, +4.6 ps hold at
-FF), equivalence with the frozen netlist, the frozen pins and outline, the
-updated Liberty without any banned master, IR drop (1.95%) and our own three
-checks pass. Routing, LVS and parasitics fail on one fault: eight nets of the
-slew buffers got no global route, so the detailed route left them without
-wires. Flow commit e961c57 fixes the cause in the ECO's edit script (a scratch
-run of the stage shows no such net any more); the ECO has to be routed and
-signed off again, and release 1.0 is not made. The three misses stand in
-`signoff/pending`.
+**`tmob_eco`, the kit-update ECO, is signed off.** Run kit-eco-4 (`make eco`
+on the frozen block's final database, flow commit 8694b99) replaces the 8,376
+banned instances of 30 masters with 16,870 allowed cells, sizes 403 cells and
+adds 21 slew buffers on global-route parasitics at the raised capacitance,
+routes every net again from its global route to zero router markers, and closes
+the extracted block from -24.0 ps to +1.1 ps of setup, 29 slew misses to none
+and the worst SRAM read from 79.2 to 80.5 ps with 22 flavour swaps that keep
+every wire. `make signoff-eco` printed SIGNOFF PASS with 29 checks passing, at
+the raised capacitance and on the updated Liberty: setup +1.1 ps at SS, hold
++5.0 ps at FF, worst slew 313.1 ps of 320, equivalence with the frozen netlist
+proved, pins and outline unchanged, every net routed, IR drop 1.95%; our own
+three checks (scan shift, SLVT share, no banned master) pass. Sign-off's change
+count: 16,870 cells added, 8,376 removed, 228 resized, 22 moved, 51,134 nets
+rerouted. The first route of the ECO (run kit-eco-3) left eight nets of new
+slew buffers without wires; flow commit e961c57 fixed the cause and kit-eco-4
+is its second route.
+
+Release 1.0 (tag `v1.0`) is made from the commit that first carries this
+paragraph: `signoff run --release` of both levels is run on it from a clean
+tree, and `doc/release.rst` gives what each level passed, the run and commit
+behind every figure, the ECO's change count and what is open. The README's
+figures come from runs route-timing-4 and rebuild-1 (`tmob`, flow commits
+f1cab42 and fcd0b7d) and kit-eco-4 (`tmob_eco`, flow commit 8694b99).
 
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
-GDS, sign-off of `tmob` with every own check, and its hand-off views. Open: the
-kit-update ECO's second route and its sign-off, its views, and release 1.0.
+GDS, sign-off of both levels with every own check, and their hand-off views.
+Open: thin margins (setup +2.8 ps on `tmob` and +1.1 ps on `tmob_eco`, hold
++4.2 and +5.0 ps at FF, the ECO's worst SRAM read 80.5 ps against 80), and the
+limits of the kit's checks listed under Targets; `doc/release.rst` lists them.
 
 ## Targets
 
@@ -73,7 +83,7 @@ the row says otherwise.
 | Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | route-timing-4 |
 | Clock pin slew at typical | <= 60 ps (sign-off) | 48.3 ps at TT, no register clock pin over | route-timing-4 |
 | Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 312.6 ps against 320 ps at SS | route-timing-4 |
-| ECO at raised wire capacitance, no banned cell | all targets | SIGNOFF FAIL: 8 nets without wires (routing, lvs, parasitics); setup +1.7 ps at SS, hold +15.8 ps at SS and +4.6 ps at FF, worst slew 318.8 ps of 320, no banned instance, equivalence to the frozen netlist proved; 16,870 cells added, 8,376 removed, 227 resized, 22 moved (sign-off's count) | kit-eco-3 |
+| ECO at raised wire capacitance, no banned cell | all targets | SIGNOFF PASS: setup +1.1 ps at SS, hold +17.3 ps at SS and +5.0 ps at FF, worst slew 313.1 ps of 320, clock pin slew 48.8 ps at TT, IR drop 1.95%, no banned instance, equivalence to the frozen netlist proved, SRAM read 80.5 ps (flow report); 16,870 cells added, 8,376 removed, 228 resized, 22 moved, 51,134 nets rerouted (sign-off's count) | kit-eco-4 |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
@@ -108,7 +118,7 @@ The timing repair stage saves its database ahead of its detailed route
 
 The project needs the machine's `signoff` command, which is the project's sign-off;
 only `SIGNOFF PASS` from it counts as signed off. Items that are not met yet stand
-in `signoff/pending` with their figures. `tmob` has no miss. `tmob_eco` has three rows, all from the eight unrouted nets of run kit-eco-3. It also needs OpenROAD,
+in `signoff/pending` with their figures. Neither level has a miss, and the file is empty. The project also needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and GNU make. `make model` needs
 Debian's `rumur` and a C compiler, and `make kit-update` needs Python 3.
