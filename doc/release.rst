@@ -5,9 +5,10 @@ Release 1.0 hands off two levels of the TMOB: ``tmob``, the block as frozen and
 signed off on the installed kit, and ``tmob_eco``, the same block brought onto
 the updated kit (banned masters, 10% more wire capacitance on M2 to M5) by the
 kit-update ECO, with no RTL change. Both come from RTL a91ff3a. The tag
-``v1.0`` stands on the commit that first carries this page, and
-``signoff run --release`` of both levels is run on that commit from a clean
-tree; the section Release runs gives their verdicts.
+``v1.0`` stands on commit 70cabcf, the first to carry this page, on which
+``signoff run --release`` passed at both levels from a clean tree (Release
+runs). The commit after the tag adds only these runs' results to the
+documents.
 
 What each level passed
 ----------------------
@@ -122,10 +123,27 @@ and AXI sides need from them.
 Release runs
 ------------
 
-``signoff run signoff/tmob.toml --release`` and ``signoff run
-signoff/tmob_eco.toml --release`` on the tagged commit, from a clean tree,
-with the figures compared against ``runs/signoff.csv``. Their verdicts are
-added to this page in the commit after the tag.
+On the tagged commit 70cabcf, from a clean tree, side by side on 7 jobs each
+(about 43 min), with the figures compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/tmob.toml --release -j 7 --out build/signoff/tmob_release
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tmob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/tmob_eco.toml --release -j 7 --out build/signoff/tmob_eco_release
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tmob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both runs gave the figures of the recorded runs (``tmob``: setup +2.82 ps,
+hold +4.16 ps; ``tmob_eco``: setup +1.10 ps, hold +5.04 ps). On the same
+commit our own checks of the frozen block passed again (``make scan-sim``,
+``make check-floorplan``, ``make reset-xcheck`` and ``scripts/vt_share.tcl``
+on its final database). The ECO's own three checks ran in
+``make signoff-eco`` at flow commit 8694b99 on the same final database and
+netlist, which the tagged commit left as they were; they were not run again
+on the tag.
 
 Open
 ----

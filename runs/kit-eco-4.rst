@@ -214,3 +214,12 @@ of the ECO's cells (70,932 placed, above).
 
 The ``--record`` run wrote the 15 ``tmob_eco`` figures into
 ``runs/signoff.csv``, committed with this record.
+
+Release
+-------
+
+On commit 70cabcf (tagged ``v1.0``), from a clean tree, ``signoff run
+signoff/tmob_eco.toml --release -j 7 --out build/signoff/tmob_eco_release``
+printed SIGNOFF PASS with 30 checks, its record check passing 17 of 17 items
+against this run's figures in ``runs/signoff.csv``. The frozen block's release run
+beside it printed SIGNOFF PASS with 29 (``doc/release.rst``).

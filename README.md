@@ -49,12 +49,14 @@ rerouted. The first route of the ECO (run kit-eco-3) left eight nets of new
 slew buffers without wires; flow commit e961c57 fixed the cause and kit-eco-4
 is its second route.
 
-Release 1.0 (tag `v1.0`) is made from the commit that first carries this
-paragraph: `signoff run --release` of both levels is run on it from a clean
-tree, and `doc/release.rst` gives what each level passed, the run and commit
-behind every figure, the ECO's change count and what is open. The README's
-figures come from runs route-timing-4 and rebuild-1 (`tmob`, flow commits
-f1cab42 and fcd0b7d) and kit-eco-4 (`tmob_eco`, flow commit 8694b99).
+**Release 1.0 is tagged `v1.0` on commit 70cabcf.** On it, from a clean tree,
+`signoff run signoff/tmob.toml --release` printed SIGNOFF PASS with 29 checks
+and `signoff run signoff/tmob_eco.toml --release` SIGNOFF PASS with 30, each
+with its record check passing 17 of 17 items against `runs/signoff.csv`. `doc/release.rst`
+gives what each level passed, the run and commit behind every figure, the
+ECO's change count and what is open. The README's figures come from runs
+route-timing-4 and rebuild-1 (`tmob`, flow commits f1cab42 and fcd0b7d) and
+kit-eco-4 (`tmob_eco`, flow commit 8694b99).
 
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of both levels with every own check, and their hand-off views.
