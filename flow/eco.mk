@@ -27,7 +27,7 @@ kit-swap-check: $(KIT_SWAP_MAP)
 # stage after the route takes the rest.
 ECO_MAKE = $(MAKE) --no-print-directory TMOB_BUILD=$(ECO_BUILD) KIT_MK=$(KIT_UPDATE)/kit.mk \
   ECO_STAGE=5_4_kit_eco ECO_INPUT=$(TMOB_BUILD)/6_final.odb ECO_EDIT_SCRIPT=$(FLOW_SCRIPTS)/kit_eco_edits.tcl \
-  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=15 \
+  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=15 FINAL_INPUT=$(ECO_BUILD)/5_4_kit_eco_margin.odb \
   KIT_SWAP_MAP=$(KIT_SWAP_MAP) KIT_SWAP_REPORT=$(ECO_BUILD)/reports/5_4_kit_swap.rpt \
   KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt \
   ECO_EDIT_INPUTS="$(FLOW_SCRIPTS)/kit_swap.tcl $(KIT_SWAP_MAP) $(KIT_UPDATE)/banned_cells.txt"
@@ -45,6 +45,30 @@ eco: $(TMOB_BUILD)/6_final.odb $(KIT_UPDATE_FILES) $(KIT_SWAP_MAP) $(ECO_BUILD)/
 
 eco-views: eco
 	$(ECO_MAKE) views
+
+# Hold at every input port in the ECO's views, with ideal input edges, at least 0 ps (release
+# 1.1). The check must fail on a copy of the slow view's report in which one timed port's
+# slack is set to -1.0 ps, and name that port.
+PORT_HOLD := python3 $(FLOW_ROOT)/scripts/port_hold.py
+ECO_PORT_REPORTS = $(ECO_BUILD)/views/tmob_slow.ports.rpt $(ECO_BUILD)/views/tmob_fast.ports.rpt
+PORT_HOLD_SELFTEST := $(ECO_BUILD)/port_hold_selftest
+
+.PHONY: eco-port-hold eco-port-hold-selftest
+eco-port-hold: eco-views
+	$(PORT_HOLD) $(ECO_PORT_REPORTS)
+
+eco-port-hold-selftest: eco-views
+	rm -rf $(PORT_HOLD_SELFTEST) && mkdir -p $(PORT_HOLD_SELFTEST)
+	set -e; port=$$(grep -m1 -E '^[^#].* -?[0-9]+\.[0-9]+$$' $(ECO_BUILD)/views/tmob_slow.ports.rpt | cut -d' ' -f1); \
+	test -n "$$port"; \
+	awk -v port="$$port" '$$1 == port { $$2 = "-1.0" } { print }' $(ECO_BUILD)/views/tmob_slow.ports.rpt \
+	  > $(PORT_HOLD_SELFTEST)/tmob_slow.ports.rpt; \
+	if $(PORT_HOLD) $(PORT_HOLD_SELFTEST)/tmob_slow.ports.rpt $(ECO_BUILD)/views/tmob_fast.ports.rpt \
+	  > $(PORT_HOLD_SELFTEST)/check.log; then \
+	  cat $(PORT_HOLD_SELFTEST)/check.log; echo "eco-port-hold-selftest: FAIL, the damaged report passed"; exit 1; fi; \
+	cat $(PORT_HOLD_SELFTEST)/check.log; \
+	grep -qF "MISS $$port -1.0 ps" $(PORT_HOLD_SELFTEST)/check.log
+	@echo "eco-port-hold-selftest: PASS, the damaged port was found"
 
 # Extracted capacitance of two nets of the frozen block, with the installed rules (the
 # frozen block's final SPEF) and with the updated ones (the ECO stage's extraction ahead of

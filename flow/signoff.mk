@@ -91,9 +91,10 @@ signoff-tmob: final
 	$(call signoff_level,tmob,$(CONFIG),$(TMOB_BUILD),\
 	  step reset-xcheck $(RESET_XCHECK); step floorplan env CHECK_DATABASE=$(TMOB_BUILD)/3_place.odb $(CHECK_FLOORPLAN);)
 
-signoff-eco: eco
+signoff-eco: eco eco-views
 	$(call signoff_level,tmob_eco,signoff/tmob_eco.toml,$(ECO_BUILD),\
-	  step check-banned $(CHECK_BANNED) $(ECO_BUILD)/6_final.v $(KIT_UPDATE)/banned_cells.txt;)
+	  step check-banned $(CHECK_BANNED) $(ECO_BUILD)/6_final.v $(KIT_UPDATE)/banned_cells.txt; \
+	  step port-hold $(PORT_HOLD) $(ECO_PORT_REPORTS);)
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tmob signoff-eco

@@ -65,3 +65,14 @@ reason = "the 16 scan chains come from the layout flow and are already in the fr
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the register interface answers only OKAY (2'b00) or SLVERR (2'b10), as the interface page gives under AXI4-Lite, so bit 0 of each response is always 0"
+
+# Release 1.1 targets for the level above, which reads the block flat: at least 10 ps of setup
+# at SS and of hold at SS and FF, in both modes. Flat timing at a top read hold inside a block
+# 4 to 6 ps worse than the block alone, so the block keeps that margin and more.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF, abstract, parasitics, timing and static drop
 
-set database $::env(TMOB_BUILD)/$::env(SWAP_STAGE).odb
+set database $::env(FINAL_INPUT)
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set block [ord::get_db_block]
