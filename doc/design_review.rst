@@ -6,7 +6,8 @@ working concrete cases through it: ordinary traffic, limits, errors and mode
 changes, and the timing, area and power budgets. Rows 1 to 11 come from that
 check. Rows 12 to 15 came from a later review of the plan and the requirements,
 and are listed in the order they were found. Rows 16 to 24 came from reading
-the records of the first routed run, full-2, against its sign-off misses. Each numbered row is a fault shown
+the records of the first routed run, full-2, against its sign-off misses, and
+rows 25 to 30 from release 1.1's job on the kit-update level's margins. Each numbered row is a fault shown
 by a failing case, with the fix and the test or run that covers it. The last
 two rows were examined and are not faults.
 
@@ -294,6 +295,92 @@ two rows were examined and are not faults.
      - Low
      - The gate groups and balance of row 16 changed placement and clock lead, and the figure recovered without a change aimed at it.
      - Run full-4: 79.4 ps at global route and 99.0 ps after extraction; run route-timing-4: 101.2 ps after extraction; run kit-eco-3 (kit-update ECO, raised capacitance, not signed off): 81.0 ps after extraction; run kit-eco-4 (kit-update ECO, signed off): 79.2 ps after its route, and 80.5 ps after one flavour swap on the path, made by the flavour-swap stage's step for SRAM reads under 80 ps (flow commit 8694b99)
+   * - 25
+     - Release 1.0's kit-update level has +1.1 ps of setup at SS (run
+       kit-eco-4, ``u_spill.inflight_addr[29]`` to
+       ``u_spill.signature_index[4]``; 8 endpoints under +5 ps, 14 under
+       +10 ps), which leaves a top that reads the block flat nothing.
+     - Medium
+     - The margin ECO stage raises every setup endpoint to 13 ps in its own
+       timing (10 ps and a 3 ps guard) by faster flavours of one footprint,
+       then larger cells, on each endpoint's worst path. Sign-off's goal on
+       ``setup_slack_ns`` is 10 ps.
+     - Sign-off ``goals`` at ``tmob_eco``: listed in ``signoff/pending``,
+       since the stage has not yet run on that level; tried ahead of its route
+       on the frozen block's global-route database, where flavour swaps alone
+       (131) took all 80 endpoints under 13 ps to the goal in the stage's
+       timing
+   * - 26
+     - Release 1.0's kit-update level has +5.0 ps of hold at FF in both modes
+       (13 endpoints under +10 ps in each, worst ``u_spill.data_q[210]`` to
+       ``u_spill.data_write_data[210]``), and hold inside a block reads 4 to
+       6 ps worse in a top's flat timing than alone (kit notes,
+       'signoff help closing', asap7 section).
+     - Medium
+     - Delay cells (RVT ``BUFx2``) in front of each endpoint's pin, placed at
+       the pin, up to 13 ps at SS and FF with ``scan_en`` free; sign-off's
+       goal on ``hold_slack_ns`` is 10 ps.
+     - Sign-off ``goals`` at ``tmob_eco``: listed in ``signoff/pending``, not
+       yet run on that level; tried ahead of the route on the global-route
+       database with a goal of 14 ps
+   * - 27
+     - The views' own path reports give hold at the input ports with ideal
+       edges, which sign-off, with the ports' drivers, does not read:
+       -10.7 ps on ``scan_in[15]`` of ``tmob`` and +0.2 ps on ``tmob_eco``
+       (release 1.0). The views reported only their worst path, so no other
+       port's figure was known.
+     - Medium
+     - The views write every input port's worst hold
+       (``views/tmob_CORNER.ports.rpt``). The margin stage times the ports
+       without their drivers, one corner a session, and adds the hold that a
+       port lacks of 3 ps in front of the endpoints of its worst paths.
+     - ``make eco-port-hold`` (0 ps at every port in both views), which
+       fails on a report with one port set to -1.0 ps
+       (``make eco-port-hold-selftest``); not yet run on the kit-update
+       level
+   * - 28
+     - A shift-mode read of run route-timing-4 gave +11.2 ps of hold at FF
+       where sign-off read +4.2 ps.
+     - Medium
+     - Cause: with ``scan_en`` held at 1, OpenSTA passes no clock edge through
+       a clock gate whose SE pin is at 1, so every register behind one of the
+       163 gates is untimed (on the floorplan database, "No paths found" to
+       or from such a register in shift mode, against timed paths in
+       functional mode). Sign-off's worst path, ``u_spill.data_q[210]`` to
+       ``u_spill.data_write_data[210]``, has both registers behind gate copies
+       (``u_spill.u_input_gate.u_icg_copy_4`` and
+       ``u_spill.u_copy_gate.u_icg_copy_5`` on the tree database). The margin
+       stage repairs hold with ``scan_en`` free, which times the scan inputs
+       and the gated registers together, and its shift-mode report holds the
+       scan flops' SE pins at 1 in place of the port.
+     - Scratch sessions on the floorplan and tree databases; the stage's
+       shift-mode figures against sign-off's are to come from its first run
+       on the kit-update level
+   * - 29
+     - Both post-route stages route every signal net again from its global
+       route (72,997 nets in the kit ECO), which no hand-off expects of a
+       small ECO.
+     - Low
+     - The margin stage destroys the wires of the nets whose pins changed or
+       whose cells moved or changed footprint, routes them incrementally, and
+       reports the nets routed, the markers per pass and the time. If the
+       router leaves markers or stops three times on pins without access, the
+       round's nets are routed from the guides with the rest, and the summary
+       says so.
+     - Not yet run: the trials stopped ahead of the route
+   * - 30
+     - In trials of the margin stage, a delay cell's change of a net's pins
+       dropped the net's extracted parasitics in the timer, so its other
+       loads read hold without their wire delay (an SRAM input 13.9 ps read
+       3.7 ps), and ``remove_buffers`` on one new delay cell took out a
+       second buffer.
+     - Low
+     - A rejected delay cell is undone pin by pin. The net keeps its
+       extracted wire capacitance as a load until the round's extraction,
+       which judges every figure; the error can only add delay cells. The
+       stage extracts after each route and starts another round while a
+       target is missed.
+     - Trials on the global-route database
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

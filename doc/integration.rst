@@ -391,3 +391,11 @@ since the views are written without the driving cell; sign-off, with the
 ``tmob`` and +17.3 ps on ``tmob_eco``, on other paths). The view carries the input's
 hold check, so the top's own driver and wire delay on ``scan_in[15]`` must cover
 it.
+
+From release 1.1 on, each view set also lists every input port's worst hold
+with ideal input edges (``views/tmob_slow.ports.rpt`` and
+``views/tmob_fast.ports.rpt``, written by ``flow/scripts/views.tcl``), so that
+the top knows, port by port, what its driver and wire must bring where a figure
+is negative. Release 1.1 holds the ECO's figures to 0 ps or more (README,
+Release 1.1 targets); it has not yet run, so no such report of either level is
+recorded.

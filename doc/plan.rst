@@ -808,6 +808,57 @@ the logic, because a banned cell rebuilt from two to four allowed cells is none
 of the changes that the logic item allows, and equivalence with the frozen
 netlist proves the function instead.
 
+Margin ECO (release 1.1)
+------------------------
+
+Release 1.0's ECO level leaves the top nothing: setup +1.1 ps at SS and hold
++5.0 ps at FF (run kit-eco-4), while the kit's notes ('signoff help closing',
+asap7 section) give hold inside a block 4 to 6 ps worse in a top's flat timing
+than alone. Release 1.1 raises the kit-update level to at least 10 ps of setup
+at SS and of hold at SS and FF in both modes, and to at least 0 ps of hold at
+every input port with the views' ideal input edges, by a small ECO on its routed
+database. The frozen block stays as released.
+
+1. A stage after the flavour-swap stage, ``<stage>_margin``
+   (``flow/scripts/margin_eco.tcl``, ``make margin-eco``), reads that stage's
+   database with the timing repair stage's extraction, which the swaps leave
+   valid. Only the kit-update level runs it; its final stage reads the margin
+   stage's database (``FINAL_INPUT`` in ``flow/eco.mk``).
+2. Setup is read with ``scan_en`` at 0, as the functional mode holds it. Each
+   endpoint under 13 ps (the target and a 3 ps guard) gets a faster flavour on
+   the cells of its worst path first, which keeps every wire, then a larger
+   cell of the same function and flavour. SRAM read paths keep design review
+   10's 80 ps in the same way.
+3. Hold is read with ``scan_en`` free. OpenSTA passes no clock edge through a
+   clock gate whose SE pin is held at 1, so with the shift mode's case analysis
+   every register behind one of the 163 clock gates is untimed, which is why a
+   shift-mode read of run route-timing-4 found +11.2 ps where sign-off read
+   +4.2 ps on ``u_spill.data_q[210]`` to ``u_spill.data_write_data[210]``, both
+   behind gate copies. With ``scan_en`` free, the scan inputs' checks and the
+   gated registers are timed together. Each endpoint under 13 ps at SS or FF
+   gets delay cells (the RVT ``BUFx2``) in front of its pin, up to four, each
+   kept only if the pin keeps its setup.
+4. Input ports are timed without their driving cells, as the views are
+   written, in sessions of their own, one corner each. A port under 3 ps gets
+   the hold it lacks in front of the endpoints of its worst paths.
+5. New and resized cells are legalized with every other cell locked. Only the
+   nets whose pins changed, or whose cells moved or changed footprint, lose
+   their wires and get new global routes; the detailed route keeps every other
+   wire, and the stage reports the nets it routed, the markers per pass and the
+   time. If the router leaves markers, or stops three times on pins without an
+   access point, the round's nets are routed from the guides with every other
+   signal net, and the summary says so.
+6. The stage extracts its route in a session of its own, and starts another
+   round while a target is missed, up to three rounds. It times both modes at
+   SS and FF, each in a session of its own with one corner loaded, and reports
+   the instances it changed against its input, release 1.0's ECO database.
+
+``signoff/tmob_eco.toml`` carries targets 1 and 2 as goals on
+``setup_slack_ns`` and ``hold_slack_ns``, so that SIGNOFF PASS means they are
+met, and ``make eco-port-hold`` holds the views' port reports to 0 ps (its
+self-test, ``make eco-port-hold-selftest``, shows it failing on a report with
+one port set to -1.0 ps).
+
 RTL freeze
 ----------
 

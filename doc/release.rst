@@ -164,3 +164,55 @@ Open
 - The flavour-swap stage times functional mode only, and the flow has no
   check of its own for a net with pins and no wires; sign-off's routing, lvs
   and parasitics checks found the one such fault (run kit-eco-3).
+
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 is to hand off the kit-update level with margin for a top that
+reads the block flat, closed by a small ECO on its routed database. The frozen
+block ``tmob`` stays as released in 1.0. Nothing of release 1.1 is signed off
+yet.
+
+Targets, at ``tmob_eco``
+------------------------
+
+On the extraction with the updated rules and the updated Liberty, both modes:
+
+1. setup at SS at least +10 ps (sign-off goal on ``setup_slack_ns``);
+2. hold at SS and at FF at least +10 ps (sign-off goal on ``hold_slack_ns``);
+3. hold at every input port in the ECO's own Liberty views, with ideal input
+   edges, at least 0 ps (``make eco-port-hold``, whose self-test fails on a
+   report with one port set to -1.0 ps);
+4. every release 1.0 target still met: SRAM read at least 80 ps of setup slack
+   (design review 10), slew, capacitance and clock-pin slew within sign-off's
+   limits, SLVT at most 28%, IR drop at most 3%, no banned master, equivalence
+   to the frozen netlist, pins and outline unchanged.
+
+Release 1.0's database meets target 4 and misses 1 and 2 (setup +1.1 ps, hold
++5.0 ps at FF, run kit-eco-4); its views reported only their worst path, +0.2
+ps on ``scan_in[15]`` at SS, so target 3 has no full figure for it.
+
+What changed so far
+-------------------
+
+- The margin ECO stage (``flow/scripts/margin_eco.tcl``, block plan section
+  "Margin ECO (release 1.1)") runs after the kit-update level's flavour-swap
+  stage, and that level's final stage reads its database. Its steps, guards
+  and fallback are in the block plan; ``flow/scripts/mode_timing.tcl`` times
+  one mode at one corner in a session of its own for it.
+- The views write every input port's worst hold with ideal edges
+  (``views/tmob_CORNER.ports.rpt``), and ``make signoff-eco`` runs
+  ``make eco-views`` and the port check with its other own checks.
+- The cause of the shift-mode reading of run route-timing-4 (+11.2 ps against
+  sign-off's +4.2 ps) is found: design review 28.
+
+Not run yet
+-----------
+
+The stage has run only ahead of its route (``MARGIN_PLACE_ONLY=1``), on the
+frozen block's global-route database with that database's global-route
+parasitics, in a scratch folder. These trials exercised its setup swaps, delay
+cells, input-port timing without drivers, legalization and the choice of nets
+to route; they are not figures of the block. Its route, extraction and rounds,
+its run on the kit-update level, ``make signoff`` with ``--record``, the views,
+the run record and the ``--release`` runs are still to come.

@@ -58,6 +58,19 @@ ECO's change count and what is open. The README's figures come from runs
 route-timing-4 and rebuild-1 (`tmob`, flow commits f1cab42 and fcd0b7d) and
 kit-eco-4 (`tmob_eco`, flow commit 8694b99).
 
+**Release 1.1 is in progress and not signed off.** It raises the kit-update
+level's margins for a top that reads the block flat: at least 10 ps of setup
+at SS and of hold at SS and FF in both modes, and at least 0 ps of hold at
+every input port in the views, where the ports have ideal edges (Release 1.1
+targets, below). A margin ECO stage after the ECO's flavour-swap stage
+(`flow/scripts/margin_eco.tcl`, block plan section "Margin ECO (release 1.1)")
+is in the chain that `make eco` and `make signoff` build. It has been tried
+only ahead of its route, on the frozen block's global-route database, and has
+not run on the kit-update level. Until it does, `signoff/tmob_eco.toml` carries
+the two timing targets as goals that release 1.0's database misses (setup
++1.1 ps, hold +5.0 ps at FF), and `signoff/pending` lists them. The frozen
+block `tmob` stays as released.
+
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of both levels with every own check, and their hand-off views.
 Open: thin margins (setup +2.8 ps on `tmob` and +1.1 ps on `tmob_eco`, hold
@@ -87,6 +100,16 @@ the row says otherwise.
 | Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 312.6 ps against 320 ps at SS | route-timing-4 |
 | ECO at raised wire capacitance, no banned cell | all targets | SIGNOFF PASS: setup +1.1 ps at SS, hold +17.3 ps at SS and +5.0 ps at FF, worst slew 313.1 ps of 320, clock pin slew 48.8 ps at TT, IR drop 1.95%, no banned instance, equivalence to the frozen netlist proved, SRAM read 80.5 ps (flow report); 16,870 cells added, 8,376 removed, 228 resized, 22 moved, 51,134 nets rerouted (sign-off's count) | kit-eco-4 |
 
+Release 1.1 targets, at `tmob_eco`, on the extraction with the updated rules
+and the updated Liberty, both modes:
+
+| Target | Limit | Release 1.0 (kit-eco-4) | Release 1.1 |
+|---|---|---|---|
+| Setup at SS (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +1.1 ps | not run yet |
+| Hold at SS and FF (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +17.3 ps at SS, +5.0 ps at FF | not run yet |
+| Hold at every input port, views' path reports, ideal input edges (`make eco-port-hold`) | >= 0 ps | +0.2 ps at SS on `scan_in[15]` (the views' worst path); the per-port reports are new | not run yet |
+| Every release 1.0 target above | as above | met | not run yet |
+
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
 The SRAMs are black boxes in both.
@@ -97,9 +120,10 @@ The SRAMs are black boxes in both.
 |---|---|
 | `make test` | the landing test: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the early sign-off on the placed database, and the floorplan check with its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement, each redone when the content of its inputs changes |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make timing-eco`, `make flavour-swap`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, timing repair on the routed block with a new detailed route, flavour swaps that keep every wire for what that route leaves, then the final database, parasitics, reports and GDS |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make timing-eco`, `make flavour-swap`, `make margin-eco`, `make final` | scan chains, clock trees with repair, global route with repair, detailed route and fill with a second route of the nets at any marker left, timing repair on the routed block with a new detailed route, flavour swaps that keep every wire for what that route leaves, the margin ECO (at the kit-update level only), then the final database, parasitics, reports and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, in `build/tmob/views` |
-| `make eco`, `make eco-views` | the kit-update ECO on the frozen block's final database, in `build/tmob_eco`, and its views |
+| `make eco`, `make eco-views` | the kit-update ECO on the frozen block's final database, then the margin ECO on its routed database, in `build/tmob_eco`, and its views (with each input port's hold in `views/tmob_CORNER.ports.rpt`) |
+| `make eco-port-hold` | holds every input port's hold in the ECO's views to 0 ps or more; `make eco-port-hold-selftest` shows it failing on a report with one port set to -1.0 ps |
 | `make signoff` | rebuilds both levels and runs `signoff run` on `signoff/tmob.toml` and `signoff/tmob_eco.toml` with our own checks (scan shift through every chain, SLVT share, and at the first level the four-state reset check and the floorplan targets, at the second the banned-cell check); `make signoff-tmob` and `make signoff-eco` run one level |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make function` | the sign-off function checks on the RTL alone |
@@ -115,12 +139,16 @@ inputs changes, and `ROUTE_THREADS` counts as an input of every routing stage.
 The timing repair stage saves its database ahead of its detailed route
 (`<stage>_placed.odb`); `TIMING_ECO_FROM_PLACED=1` with `make timing-eco` or
 `make eco` starts from it and runs the route and what follows again.
+The margin ECO saves each round's database ahead of its route and after it
+(`<stage>_margin_roundN_placed.odb`, `<stage>_margin_roundN.odb` with its SPEF);
+`MARGIN_FROM_ROUND=N` starts from round N's routed database.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's sign-off;
 only `SIGNOFF PASS` from it counts as signed off. Items that are not met yet stand
-in `signoff/pending` with their figures. Neither level has a miss, and the file is empty. The project also needs OpenROAD,
+in `signoff/pending` with their figures. Its one row is release 1.1's timing goals
+at `tmob_eco`, which the margin ECO has not yet met. The project also needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and GNU make. `make model` needs
 Debian's `rumur` and a C compiler, and `make kit-update` needs Python 3.
