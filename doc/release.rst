@@ -4,11 +4,12 @@ Release 1.0
 Release 1.0 hands off two levels of the TMOB: ``tmob``, the block as frozen and
 signed off on the installed kit, and ``tmob_eco``, the same block brought onto
 the updated kit (banned masters, 10% more wire capacitance on M2 to M5) by the
-kit-update ECO, with no RTL change. Both come from RTL a91ff3a. The tag
-``v1.0`` stands on commit 70cabcf, the first to carry this page, on which
-``signoff run --release`` passed at both levels from a clean tree (Release
-runs). The commit after the tag adds only these runs' results to the
-documents.
+kit-update ECO, with no RTL change. Both come from RTL a91ff3a. Release 1.0
+is commit 70cabcf, the first to carry this page, on which ``signoff run
+--release`` passed at both levels from a clean tree (Release runs). The
+repository carries branch main only, so a release is named by its commit; a
+tag ``v1.0`` was made on that commit in a local checkout and did not land. The
+commit after 70cabcf adds only these runs' results to the documents.
 
 What each level passed
 ----------------------
@@ -123,7 +124,7 @@ and AXI sides need from them.
 Release runs
 ------------
 
-On the tagged commit 70cabcf, from a clean tree, side by side on 7 jobs each
+On the release commit 70cabcf, from a clean tree, side by side on 7 jobs each
 (about 43 min), with the figures compared against ``runs/signoff.csv``:
 
 .. code-block:: text
@@ -142,8 +143,8 @@ commit our own checks of the frozen block passed again (``make scan-sim``,
 ``make check-floorplan``, ``make reset-xcheck`` and ``scripts/vt_share.tcl``
 on its final database). The ECO's own three checks ran in
 ``make signoff-eco`` at flow commit 8694b99 on the same final database and
-netlist, which the tagged commit left as they were; they were not run again
-on the tag.
+netlist, which the release commit left as they were; they were not run again
+on it.
 
 Open
 ----

@@ -218,7 +218,7 @@ The ``--record`` run wrote the 15 ``tmob_eco`` figures into
 Release
 -------
 
-On commit 70cabcf (tagged ``v1.0``), from a clean tree, ``signoff run
+On commit 70cabcf (release 1.0), from a clean tree, ``signoff run
 signoff/tmob_eco.toml --release -j 7 --out build/signoff/tmob_eco_release``
 printed SIGNOFF PASS with 30 checks, its record check passing 17 of 17 items
 against this run's figures in ``runs/signoff.csv``. The frozen block's release run

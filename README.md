@@ -49,7 +49,7 @@ rerouted. The first route of the ECO (run kit-eco-3) left eight nets of new
 slew buffers without wires; flow commit e961c57 fixed the cause and kit-eco-4
 is its second route.
 
-**Release 1.0 is tagged `v1.0` on commit 70cabcf.** On it, from a clean tree,
+**Release 1.0 is commit 70cabcf.** On it, from a clean tree,
 `signoff run signoff/tmob.toml --release` printed SIGNOFF PASS with 29 checks
 and `signoff run signoff/tmob_eco.toml --release` SIGNOFF PASS with 30, each
 with its record check passing 17 of 17 items against `runs/signoff.csv`. `doc/release.rst`
