@@ -863,12 +863,12 @@ set file [open $reports/${stage}_changes.rpt w]
 puts $file "# Written by flow/scripts/margin_eco.tcl: instances of $stage.odb changed against\
   [file tail $database]."
 puts $file "# change, instance, then master, place in um and orientation before and after"
-set counts [dict create added 0 removed 0 resized 0 swapped 0 moved 0]
+set change_counts [dict create added 0 removed 0 resized 0 swapped 0 moved 0]
 dict for {name state} $final_states {
   if {![dict exists $input_states $name]} {
     if {![regexp {^(FILLER|DECAP)} [lindex $state 0]]} {
       puts $file "added $name - -> [describe $final_states $name]"
-      dict incr counts added
+      dict incr change_counts added
     }
     continue
   }
@@ -877,17 +877,17 @@ dict for {name state} $final_states {
   if {$master ne $new_master} {
     set kind [expr {[same_footprint $master $new_master] ? "swapped" : "resized"}]
     puts $file "$kind $name [describe $input_states $name] -> [describe $final_states $name]"
-    dict incr counts $kind
+    dict incr change_counts $kind
   }
   if {$x != $new_x || $y != $new_y || $orient ne $new_orient} {
     puts $file "moved $name [describe $input_states $name] -> [describe $final_states $name]"
-    dict incr counts moved
+    dict incr change_counts moved
   }
 }
 dict for {name state} $input_states {
   if {![dict exists $final_states $name] && ![regexp {^(FILLER|DECAP)} [lindex $state 0]]} {
     puts $file "removed $name [describe $input_states $name] -> -"
-    dict incr counts removed
+    dict incr change_counts removed
   }
 }
 close $file
@@ -936,7 +936,7 @@ foreach route $route_records {
       [dict get $fallback seconds] [dict get $fallback result]]
   }
 }
-puts $summary "instances changed against the input: [join [lmap {kind count} $counts {string cat $kind " " $count}] {, }]"
+puts $summary "instances changed against the input: [join [lmap {kind count} $change_counts {string cat $kind " " $count}] {, }]"
 foreach line $mode_lines {
   puts $summary $line
 }

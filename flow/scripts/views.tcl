@@ -41,7 +41,7 @@ report_checks -path_delay min_max -digits 1 > $views/tmob_$corner.paths.rpt
 
 # Hold at every input port, with the view's ideal input edges: the worst hold slack of the
 # paths that start at each port, for the level above, whose driver must bring what is missing.
-# A port with no timed path (the scan enable under case analysis) is written as such.
+# A port with no timed path is written as such.
 set file [open $views/tmob_$corner.ports.rpt w]
 puts $file "# Written by flow/scripts/views.tcl: input port, worst hold slack in ps of the paths from it\
   at the $corner corner, ideal input edges"
