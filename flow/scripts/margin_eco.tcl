@@ -642,6 +642,7 @@ proc route_round {label} {
   set stuck_nets 0
   while 1 {
     incr attempts
+    set route_log ""
     set failed [catch {tee -variable route_log [list detailed_route \
       -output_drc $::reports/${::stage}_${label}_drc.rpt -droute_end_iter 10 -verbose 1]} message]
     foreach {- count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
@@ -794,9 +795,16 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
     exit
   }
 
-  lassign [route_round round$round] result passes seconds stuck message
-  set route_record [list round $round nets $routed stuck $stuck passes $passes seconds $seconds \
-    result $result fallback no]
+  if {$routed == 0} {
+    # Swaps of one footprint alone keep every wire, so there is nothing to route.
+    set route_record [list round $round nets 0 stuck 0 passes {} seconds 0 result "no route needed" \
+      fallback no]
+    set result clean
+  } else {
+    lassign [route_round round$round] result passes seconds stuck message
+    set route_record [list round $round nets $routed stuck $stuck passes $passes seconds $seconds \
+      result $result fallback no]
+  }
   if {$result ne "clean"} {
     # Fallback: every signal net from its guides
     puts "margin_eco: round $round route ended '$result' ($message), routing every signal net from its guides"
