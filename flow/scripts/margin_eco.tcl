@@ -485,9 +485,9 @@ proc delay_endpoint {pin goal reason} {
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
       -buffer_name margin_hold_r$::round -net_name margin_hold_r${::round}_net
-    if {![dict exists $::loaded_nets [get_full_name $net_before]]} {
+    if {![dict exists $::loaded_nets $net_before]} {
       set_load $wire_cap $net_before
-      dict set ::loaded_nets [get_full_name $net_before] 1
+      dict set ::loaded_nets $net_before 1
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set buffer [get_cells -of_objects $driver]
@@ -837,11 +837,8 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
   write_db $build/${stage}_round$round.odb
   extract $build/${stage}_round$round.odb $build/${stage}_round$round.spef
   # The stand-in loads go, since every net now has its extraction.
-  foreach name [dict keys $loaded_nets] {
-    set net [get_nets -quiet $name]
-    if {[llength $net]} {
-      set_load 0 $net
-    }
+  foreach net [dict keys $loaded_nets] {
+    set_load 0 $net
   }
   set loaded_nets {}
   read_timing $build/${stage}_round$round.spef
