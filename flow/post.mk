@@ -94,7 +94,8 @@ export MARGIN_SETUP_GUARD ?= 3
 export MARGIN_HOLD_GUARD ?= 3
 export MARGIN_ROUNDS ?= 3
 $(eval $(call openroad_stage,$(MARGIN_STAGE),margin_eco.tcl,$(TMOB_BUILD)/$(SWAP_STAGE).odb \
-  $(TMOB_BUILD)/$(ECO_STAGE).spef $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) $(TMOB_SHIFT_SDC) $(TIMING_SUMMARY),\
+  $(TMOB_BUILD)/$(ECO_STAGE).spef $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) $(TMOB_SHIFT_SDC) $(TIMING_SUMMARY) \
+  $(FLOW_SCRIPTS)/mode_timing.tcl $(FLOW_SCRIPTS)/port_report.tcl,\
   $(ROUTE_THREADS) $(MARGIN_SETUP_TARGET) $(MARGIN_HOLD_TARGET) $(MARGIN_SETUP_GUARD) $(MARGIN_HOLD_GUARD) \
   $(MARGIN_ROUNDS) $(FLAVOUR_SWAP_SRAM_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
 
@@ -141,7 +142,8 @@ final: $(TMOB_BUILD)/6_final.odb $(TMOB_BUILD)/6_final.gds $(REPORTS)/6_final.pn
 # both loaded the fast view takes the slow clock-to-output times.
 VIEW_CORNERS = slow fast
 
-$(VIEWS)/tmob_%.lib: $(TMOB_BUILD)/6_final.odb $(TMOB_BUILD)/6_final.spef $(FLOW_SCRIPTS)/views.tcl $(TMOB_FUNC_SDC)
+$(VIEWS)/tmob_%.lib: $(TMOB_BUILD)/6_final.odb $(TMOB_BUILD)/6_final.spef $(FLOW_SCRIPTS)/views.tcl \
+  $(FLOW_SCRIPTS)/port_report.tcl $(TMOB_FUNC_SDC)
 	@mkdir -p $(@D)
 	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/views.tcl 2>&1 | tee $(TMOB_BUILD)/logs/views_$*.log
 

@@ -89,17 +89,9 @@ foreach side {max min} word {setup hold} target [list $setup_target $hold_target
 }
 close $report
 if {[info exists ::env(MODE_PORTS)]} {
-  set file [open $::env(MODE_PORTS) w]
-  puts $file "# input port, worst hold slack in ps of the paths from it, $mode mode at $corner"
-  foreach port [all_inputs -no_clocks] {
-    set slack [get_property $port slack_min]
-    if {$slack eq "INF" || $slack > 1e29} {
-      puts $file "[get_full_name $port] no-path"
-    } else {
-      puts $file [format "%s %.3f" [get_full_name $port] $slack]
-    }
-  }
-  close $file
+  source $::env(FLOW_SCRIPTS)/port_report.tcl
+  write_port_holds $::env(MODE_PORTS) "input port, worst hold slack in ps of the paths from it,\
+    $mode mode at $corner"
 }
 report_checks -path_delay max -group_path_count 1 -digits 1 >> $::env(MODE_REPORT)
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $::env(MODE_REPORT)

@@ -42,16 +42,6 @@ report_checks -path_delay min_max -digits 1 > $views/tmob_$corner.paths.rpt
 # Hold at every input port, with the view's ideal input edges: the worst hold slack of the
 # paths that start at each port, for the level above, whose driver must bring what is missing.
 # A port with no timed path is written as such.
-set file [open $views/tmob_$corner.ports.rpt w]
-puts $file "# Written by flow/scripts/views.tcl: input port, worst hold slack in ps of the paths from it\
-  at the $corner corner, ideal input edges"
-foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
-    [all_inputs -no_clocks]] {
-  set slack [get_property $port slack_min]
-  if {$slack eq "INF" || $slack > 1e29} {
-    puts $file "[get_full_name $port] no-path"
-  } else {
-    puts $file [format "%s %.1f" [get_full_name $port] $slack]
-  }
-}
-close $file
+source $::env(FLOW_SCRIPTS)/port_report.tcl
+write_port_holds $views/tmob_$corner.ports.rpt "Written by flow/scripts/views.tcl: input port, worst hold\
+  slack in ps of the paths from it at the $corner corner, ideal input edges"
