@@ -219,3 +219,13 @@ that figure.
      - 0 (router)
      - 9,085
      - kit-eco-4.rst
+   * - margin-trial-1
+     - a91ff3a
+     - trials of the margin ECO stage ahead of its route, on the frozen block's global-route database with its estimated parasitics (scratch, not a figure of the block)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - margin-trial-1.rst
