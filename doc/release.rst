@@ -217,3 +217,19 @@ cells, input-port timing without drivers, legalization and the choice of nets
 to route; they are not figures of the block. Its route, extraction and rounds,
 its run on the kit-update level, ``make signoff`` with ``--record``, the views,
 the run record and the ``--release`` runs are still to come.
+
+Weak points known so far
+------------------------
+
+- Between a change of a net's pins and the round's extraction, the stage
+  times that net without its wire delay (design review 30). The error can
+  only add delay cells, and each round's extraction judges every figure, but
+  a round may add cells that the extraction shows were not needed.
+- The stage's route, its fallback to the guides, its extraction and its
+  rounds have not run; the trials stopped ahead of the route
+  (run margin-trial-1).
+- ``flow/scripts/margin_eco.tcl`` repeats procedures of
+  ``flow/scripts/flavour_swap.tcl`` and ``flow/scripts/timing_eco.tcl``
+  (routing shapes and footprints, flavours, cell and net states, extraction in
+  a session of its own). They stay apart because an edit of either older
+  script reruns the frozen block's stages.
