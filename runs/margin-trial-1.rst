@@ -1,5 +1,5 @@
-margin-trial-1: the margin ECO stage ahead of its route, on the frozen block's global-route database
-====================================================================================================
+margin-trial-1: the margin ECO stage ahead of its route, on the frozen block's databases
+======================================================================================
 
 Trials of ``flow/scripts/margin_eco.tcl`` (its version of flow commit 857ce8f,
 and earlier working copies where the table says so) in a scratch build folder, with
@@ -90,6 +90,38 @@ bank 0 loads took a delay cell first: they read low because their nets had
 lost their extracted wire delay (design review 30). On the extraction of a
 round they would read close to their earlier 13.9 to 17.2 ps, so these cells
 are the kind that the error can add.
+
+On the frozen block's final database
+------------------------------------
+
+Late in the session the rebuilt frozen block reached its final database again
+(``build/tmob/6_final.odb``, the same figures as route-timing-4: setup +2.8 ps,
+hold +15.2 ps at SS and +4.2 ps at FF, SRAM read 101.2 ps, 62,438 cells). Two
+more trials ran the stage ahead of its route on it, with its extraction
+(``6_final.spef``) and the installed kit, in a scratch folder. This is the
+routed, extracted block that the kit-update ECO starts from, but not the
+kit-update level itself, whose route was still running.
+
+The stage's own reading of that database equals sign-off's figures of
+route-timing-4: setup +2.8 ps at SS (8 endpoints under 10 ps), hold +4.2 ps at
+FF with ``scan_en`` free (11 endpoints under 10 ps), and -10.7 ps at the worst
+input port with ideal edges, which is the frozen views' figure on
+``scan_in[15]``.
+
+- Setup: 16 endpoints under 13 ps, all brought to the goal by 14 swaps to a
+  faster flavour, with no resize.
+- Hold: 46 endpoints under 13 ps in the first pass and 3 in the second. The
+  first trial put 49 delay cells in and undid one in front of
+  ``u_axi_regs.axi_rdata[2]``'s scan input, whose hold read 36.7 ps before the
+  cell and 32.4 ps after it: that net runs from ``scan_in[15]`` across the
+  block, and the timer lost its wire delay with the change (design review 30).
+  The stage now keeps such a cell, alone for that round, and leaves it to the
+  round's extraction; the second trial kept it (50 delay cells) and left
+  ``scan_in[15]`` 18.0 ps short of its goal in the stage's estimate, against
+  37.9 ps before.
+- Route: 94 nets lost their wires, and with the new cells' nets 136 nets were
+  left to route, against 64,503 in the timing repair stage's route.
+- Each trial took about 17 minutes on one thread ahead of the route.
 
 Shift-mode reading of run route-timing-4
 ----------------------------------------

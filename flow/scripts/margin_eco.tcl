@@ -450,7 +450,9 @@ proc setup_floor {pin} {
 # A delay cell in front of an endpoint's pin, placed at the pin, up to four in series, until
 # the pin's hold slack reaches the goal at both corners. A cell goes in only while the pin has
 # 30 ps of setup above its floor (a BUFx2 at SS with its wire takes about 20), and stays only
-# if the pin keeps its floor and the block's slew and capacitance counts do not grow.
+# if the pin keeps its floor and the block's slew and capacitance counts do not grow. Where
+# the timer shows no gain from a cell (a long net that loses its wire delay with the change,
+# as on scan_in[15]'s first scan flop of the frozen block), the cell stays alone this round.
 #
 # A change of a net's pins drops its extracted parasitics in the timer, so the net that fed the
 # pin is left without its wire until the round's own extraction. Its extracted wire
@@ -499,8 +501,7 @@ proc delay_endpoint {pin goal reason} {
     incr ::hold_cells
     lassign [block_state] - - slew_after cap_after
     set hold_after [get_property $pin slack_min]
-    if {$hold_after <= $hold_before + 0.05 || [get_property $pin slack_max] < $floor \
-        || $slew_after > $slew_before || $cap_after > $cap_before} {
+    if {[get_property $pin slack_max] < $floor || $slew_after > $slew_before || $cap_after > $cap_before} {
       # Undone by hand: remove_buffers also took out a buffer beside it in a trial.
       set net_after [get_nets -of_objects $pin]
       disconnect_pin $net_after $pin
@@ -514,6 +515,14 @@ proc delay_endpoint {pin goal reason} {
     }
     lappend ::changes [list $::round added $buffer_name - $cell $reason \
       [format %.1f $hold_before] [format %.1f $hold_after]]
+    if {$hold_after <= $hold_before + 0.05} {
+      # The pin's net lost its wire delay in the timer with the change (see above), so the
+      # estimate cannot show what the cell adds: one cell this round, and the extraction
+      # judges it.
+      puts [format "margin_eco: round %d %s reads %.1f ps before and %.1f ps after a delay cell,\
+        one cell this round" $::round $name $hold_before $hold_after]
+      break
+    }
   }
 }
 
