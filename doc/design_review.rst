@@ -307,9 +307,10 @@ two rows were examined and are not faults.
        ``setup_slack_ns`` is 10 ps.
      - Sign-off ``goals`` at ``tmob_eco``: listed in ``signoff/pending``,
        since the stage has not yet run on that level; tried ahead of its route
-       on the frozen block's global-route database, where flavour swaps alone
-       (131) took all 80 endpoints under 13 ps to the goal in the stage's
-       timing
+       (run margin-trial-1) on the frozen block's global-route database, where
+       131 flavour swaps took all 80 endpoints under 13 ps to the goal in the
+       stage's timing, and on its final database (+2.8 ps), where 14 swaps took
+       all 16
    * - 26
      - Release 1.0's kit-update level has +5.0 ps of hold at FF in both modes
        (13 endpoints under +10 ps in each, worst ``u_spill.data_q[210]`` to
@@ -321,8 +322,10 @@ two rows were examined and are not faults.
        the pin, up to 13 ps at SS and FF with ``scan_en`` free; sign-off's
        goal on ``hold_slack_ns`` is 10 ps.
      - Sign-off ``goals`` at ``tmob_eco``: listed in ``signoff/pending``, not
-       yet run on that level; tried ahead of the route on the global-route
-       database with a goal of 14 ps
+       yet run on that level; tried ahead of the route (run margin-trial-1) on
+       the global-route database with a goal of 14 ps, and on the frozen
+       block's final database (+4.2 ps at FF), where 50 delay cells went in
+       front of 49 endpoints under 13 ps
    * - 27
      - The views' own path reports give hold at the input ports with ideal
        edges, which sign-off, with the ports' drivers, does not read:
@@ -380,7 +383,7 @@ two rows were examined and are not faults.
        which judges every figure; the error can only add delay cells. The
        stage extracts after each route and starts another round while a
        target is missed.
-     - Trials on the global-route database
+     - Trials on the global-route and final databases (run margin-trial-1)
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

@@ -210,9 +210,13 @@ What changed so far
 Not run yet
 -----------
 
-The stage has run only ahead of its route (``MARGIN_PLACE_ONLY=1``), on the
-frozen block's global-route database with that database's global-route
-parasitics, in a scratch folder. These trials exercised its setup swaps, delay
+The stage has run only ahead of its route (``MARGIN_PLACE_ONLY=1``), in a
+scratch folder, on the frozen block's global-route database with global-route
+parasitics and on its final database with its extraction (run
+margin-trial-1). On the final database it read sign-off's figures of
+route-timing-4 (setup +2.8 ps, hold +4.2 ps at FF, -10.7 ps at ``scan_in[15]``
+with ideal edges), made 14 swaps and 50 delay cells, and left 136 nets to
+route. These trials exercised its setup swaps, delay
 cells, input-port timing without drivers, legalization and the choice of nets
 to route; they are not figures of the block. Its route, extraction and rounds,
 its run on the kit-update level, ``make signoff`` with ``--record``, the views,

@@ -221,7 +221,7 @@ that figure.
      - kit-eco-4.rst
    * - margin-trial-1
      - a91ff3a
-     - trials of the margin ECO stage ahead of its route, on the frozen block's global-route database with its estimated parasitics (scratch, not a figure of the block)
+     - trials of the margin ECO stage ahead of its route, on the frozen block's global-route database (estimated parasitics) and final database (scratch, no route)
      - -
      - -
      - -

@@ -65,8 +65,8 @@ every input port in the views, where the ports have ideal edges (Release 1.1
 targets, below). A margin ECO stage after the ECO's flavour-swap stage
 (`flow/scripts/margin_eco.tcl`, block plan section "Margin ECO (release 1.1)")
 is in the chain that `make eco` and `make signoff` build. It has been tried
-only ahead of its route, on the frozen block's global-route database, and has
-not run on the kit-update level. Until it does, `signoff/tmob_eco.toml` carries
+only ahead of its route, on the frozen block's global-route and final
+databases (run margin-trial-1), and has not run on the kit-update level. Until it does, `signoff/tmob_eco.toml` carries
 the two timing targets as goals that release 1.0's database misses (setup
 +1.1 ps, hold +5.0 ps at FF), and `signoff/pending` lists them. The frozen
 block `tmob` stays as released.
