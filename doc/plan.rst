@@ -837,7 +837,12 @@ database. The frozen block stays as released.
    behind gate copies. With ``scan_en`` free, the scan inputs' checks and the
    gated registers are timed together. Each endpoint under 13 ps at SS or FF
    gets delay cells (the RVT ``BUFx2``) in front of its pin, up to four, each
-   kept only if the pin keeps its setup.
+   kept only if the pin keeps its setup. A new cell changes the pins of the
+   net in front of it, and the timer then drops that net's extraction and its
+   wire delay; since the cell stands at the pin, the stage adds the wire delay
+   to the pin that it read before the change back to the pin's hold slack, and
+   takes it from its setup slack, until the round's extraction (design review
+   30).
 4. Input ports are timed without their driving cells, as the views are
    written, in sessions of their own, one corner each. A port under 3 ps gets
    the hold it lacks in front of the endpoints of its worst paths.

@@ -447,32 +447,54 @@ proc setup_floor {pin} {
   return [expr {min($floor, [get_property $pin slack_max])}]
 }
 
+# Delay of the wire from the driver to a pin on the pin's worst path of one side (min or max)
+proc pin_wire_delay {pin side} {
+  set path_end [find_timing_paths -to $pin -path_delay $side -endpoint_path_count 1]
+  if {$path_end eq ""} {
+    return 0.0
+  }
+  set points [get_property $path_end points]
+  if {[llength $points] < 2} {
+    return 0.0
+  }
+  return [expr {max(0.0, [get_property [lindex $points end] arrival] \
+    - [get_property [lindex $points end-1] arrival])}]
+}
+
 # A delay cell in front of an endpoint's pin, placed at the pin, up to four in series, until
 # the pin's hold slack reaches the goal at both corners. A cell goes in only while the pin has
 # 30 ps of setup above its floor (a BUFx2 at SS with its wire takes about 20), and stays only
 # if the pin keeps its floor and the block's slew and capacitance counts do not grow. Where
-# the timer shows no gain from a cell (a long net that loses its wire delay with the change,
-# as on scan_in[15]'s first scan flop of the frozen block), the cell stays alone this round.
+# the timer shows no gain from a cell even so, the cell stays alone this round.
 #
 # A change of a net's pins drops its extracted parasitics in the timer, so the net that fed the
 # pin is left without its wire until the round's own extraction. Its extracted wire
 # capacitance stands in as a load on it, which brings back the driver's load but not the
 # wire's delay: its other loads then read less hold than they have (one SRAM input 3.7 ps
 # against 13.9 in a trial), which can only add delay cells. The block's worst hold is
-# therefore not a condition here; the round's extraction judges it.
+# therefore not a condition here; the round's extraction judges it. The pin itself gets its
+# wire's delay back by hand: the delay from the net's driver to the pin on its worst hold and
+# setup paths, read before the change, less what the timer still shows in front of the new
+# cell, is added to the pin's hold slack and taken from its setup slack, since the cell stands
+# where the pin is and keeps that wire in front of it. On scan_in[15]'s first scan flop of the
+# frozen block that wire is 31 ps on the hold path, more than a delay cell adds, so without
+# it the timer showed a loss.
 set hold_cells 0
 set loaded_nets {}
 proc delay_endpoint {pin goal reason} {
   set name [get_full_name $pin]
   set floor [setup_floor $pin]
   set cell [delay_cell]
-  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $goal} {incr count} {
-    if {[get_property $pin slack_max] < $floor + 30} {
+  # Wire delay that the timer has lost at the pin, on the hold side and on the setup side
+  set hold_lost 0.0
+  set setup_lost 0.0
+  for {set count 0} {$count < 4 && [get_property $pin slack_min] + $hold_lost < $goal} {incr count} {
+    if {[get_property $pin slack_max] - $setup_lost < $floor + 30} {
       puts [format "margin_eco: round %d %s has %.1f ps of setup against a floor of %.1f, no delay cell" \
-        $::round $name [get_property $pin slack_max] $floor]
+        $::round $name [expr {[get_property $pin slack_max] - $setup_lost}] $floor]
       break
     }
-    set hold_before [get_property $pin slack_min]
+    set hold_before [expr {[get_property $pin slack_min] + $hold_lost}]
     lassign [block_state] - - slew_before cap_before
     # At the pin itself: an SRAM's origin lies far from its pins.
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -482,6 +504,8 @@ proc delay_endpoint {pin goal reason} {
     set net_before [get_nets -of_objects $pin]
     set driver_before [get_pins -of_objects $net_before -filter "direction == output"]
     set wire_cap [expr {1e15 * [$net_before wire_capacitance $::slow_scene max]}]
+    set hold_wire [pin_wire_delay $pin min]
+    set setup_wire [pin_wire_delay $pin max]
     # insert_buffer appends a number to the names it is given; the new cell is the pin's
     # driver afterwards.
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
@@ -499,9 +523,14 @@ proc delay_endpoint {pin goal reason} {
     }
     set buffer_name [get_full_name $buffer]
     incr ::hold_cells
+    # The wire in front of the cell that the timer lost with the change of its net's pins
+    set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+    set hold_gone [expr {max(0.0, $hold_wire - [pin_wire_delay $buffer_input min])}]
+    set setup_gone [expr {max(0.0, $setup_wire - [pin_wire_delay $buffer_input max])}]
     lassign [block_state] - - slew_after cap_after
-    set hold_after [get_property $pin slack_min]
-    if {[get_property $pin slack_max] < $floor || $slew_after > $slew_before || $cap_after > $cap_before} {
+    set hold_after [expr {[get_property $pin slack_min] + $hold_lost + $hold_gone}]
+    set setup_after [expr {[get_property $pin slack_max] - $setup_lost - $setup_gone}]
+    if {$setup_after < $floor || $slew_after > $slew_before || $cap_after > $cap_before} {
       # Undone by hand: remove_buffers also took out a buffer beside it in a trial.
       set net_after [get_nets -of_objects $pin]
       disconnect_pin $net_after $pin
@@ -513,17 +542,21 @@ proc delay_endpoint {pin goal reason} {
         $::round $name $hold_before $hold_after]
       break
     }
+    set hold_lost [expr {$hold_lost + $hold_gone}]
+    set setup_lost [expr {$setup_lost + $setup_gone}]
     lappend ::changes [list $::round added $buffer_name - $cell $reason \
       [format %.1f $hold_before] [format %.1f $hold_after]]
+    if {$hold_gone > 0.05} {
+      puts [format "margin_eco: round %d %s, %.1f ps of wire delay in front of the delay cell\
+        counted by hand" $::round $name $hold_gone]
+    }
     if {$hold_after <= $hold_before + 0.05} {
-      # The pin's net lost its wire delay in the timer with the change (see above), so the
-      # estimate cannot show what the cell adds: one cell this round, and the extraction
-      # judges it.
       puts [format "margin_eco: round %d %s reads %.1f ps before and %.1f ps after a delay cell,\
         one cell this round" $::round $name $hold_before $hold_after]
       break
     }
   }
+  return $hold_lost
 }
 
 # Hold: every endpoint under the goal at SS or FF, with scan_en free
@@ -596,17 +629,21 @@ proc repair_port_holds {view_slacks} {
     set port [get_ports $name]
     set start [get_property $port slack_min]
     set goal [expr {$start + $::port_goal - $slack}]
-    for {set count 0} {$count < 3 && [get_property $port slack_min] < $goal} {incr count} {
+    # Wire delay that the timer has lost on the port's path (see delay_endpoint)
+    set port_lost 0.0
+    for {set count 0} {$count < 3 && [get_property $port slack_min] + $port_lost < $goal} {incr count} {
       set path_end [find_timing_paths -from $port -path_delay min -endpoint_path_count 1]
       set pin [$path_end pin]
       if {[$pin is_top_level_port]} break
-      set before [get_property $port slack_min]
-      delay_endpoint $pin [expr {[get_property $pin slack_min] + $goal - $before}] "input port $name hold"
-      if {[get_property $port slack_min] <= $before + 0.05} break
+      set before [expr {[get_property $port slack_min] + $port_lost}]
+      set lost [delay_endpoint $pin [expr {[get_property $pin slack_min] + $goal - $before}] \
+        "input port $name hold"]
+      set port_lost [expr {$port_lost + $lost}]
+      if {[get_property $port slack_min] + $port_lost <= $before + 0.05} break
     }
-    if {[get_property $port slack_min] < $goal} {
+    if {[get_property $port slack_min] + $port_lost < $goal} {
       puts [format "margin_eco: round %d input port %s left %.1f ps short of its goal with ideal edges" \
-        $::round $name [expr {$goal - [get_property $port slack_min]}]]
+        $::round $name [expr {$goal - [get_property $port slack_min] - $port_lost}]]
     }
   }
 }
@@ -707,15 +744,25 @@ set slow_scene [sta::parse_scenes_or_all scene_keys]
 foreach pin [all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
 }
-set input_states [cell_states]
 set view_slacks [view_port_slacks $database $spef]
 set figures_now [figures]
 dict set figures_now "input port hold ps, ideal edges" [format %.1f [worst_port $view_slacks]]
-set record [list [list "input" $figures_now]]
+if {$from_round > 0} {
+  # The input's cells and the earlier rounds' records, as that round left them
+  source $build/${stage}_input_states.tcl
+  source $build/${stage}_round${from_round}_state.tcl
+  puts "margin_eco: restarted from round $from_round"
+} else {
+  set input_states [cell_states]
+  set file [open $build/${stage}_input_states.tcl w]
+  puts $file [list set input_states $input_states]
+  close $file
+  set record [list [list "input" $figures_now]]
+  set route_records {}
+}
 dict for {name value} $figures_now {
   puts "margin_eco: before, $name $value"
 }
-set route_records {}
 
 set round $from_round
 while {![targets_met $figures_now] && $round < $max_rounds} {
@@ -858,6 +905,11 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
   dict for {name value} $figures_now {
     puts "margin_eco: after round $round, $name $value"
   }
+  set file [open $build/${stage}_round${round}_state.tcl w]
+  foreach name {record route_records changes hold_cells} {
+    puts $file [list set $name [set $name]]
+  }
+  close $file
   puts "margin_eco: round $round took [expr {[clock seconds] - $round_start}] s"
 }
 
