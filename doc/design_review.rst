@@ -7,7 +7,7 @@ changes, and the timing, area and power budgets. Rows 1 to 11 come from that
 check. Rows 12 to 15 came from a later review of the plan and the requirements,
 and are listed in the order they were found. Rows 16 to 24 came from reading
 the records of the first routed run, full-2, against its sign-off misses, and
-rows 25 to 30 from release 1.1's job on the kit-update level's margins. Each numbered row is a fault shown
+rows 25 to 31 from release 1.1's job on the kit-update level's margins. Each numbered row is a fault shown
 by a failing case, with the fix and the test or run that covers it. The last
 two rows were examined and are not faults.
 
@@ -382,8 +382,37 @@ two rows were examined and are not faults.
        extracted wire capacitance as a load until the round's extraction,
        which judges every figure; the error can only add delay cells. The
        stage extracts after each route and starts another round while a
-       target is missed.
-     - Trials on the global-route and final databases (run margin-trial-1)
+       target is missed. The pin itself gets back by hand the wire delay in
+       front of the new cell that the timer drops (flow commit cf3fb86): on
+       ``scan_in[15]``'s first scan flop that wire is 31 ps on the frozen
+       block and 34.0 ps on the kit-update level, more than a delay cell adds,
+       so without it the timer read a loss.
+     - Trials on the global-route and final databases (run margin-trial-1);
+       the kit-update level's first round ahead of its route (run
+       margin-eco-1), where one delay cell raised that pin from 0.2 ps of
+       hold with ideal edges to its goal in the stage's estimate
+   * - 31
+     - The margin stage's first round on the kit-update level chose 120 nets
+       to route, and 405 had no wires after ``global_route
+       -end_incremental``: 76 whose only change was a swap of one footprint,
+       209 with no change at all, 7 of the 405 clock nets. The installed
+       global router destroys the wire of every net that its callbacks mark
+       in incremental mode, and each swap or resize that the stage tried and
+       undid there marked its nets. The detailed route then covered the whole
+       die in each pass (about 20 minutes), left 6,064 and 4,552 markers, and
+       stopped three times on pins without access points (DRT-1231).
+     - High
+     - The stage makes its edits with the incremental mode closed, destroys
+       the wires of the nets it chose and unhooks one load of each ahead of
+       it, reads the guides and opens the mode after the edits, and hooks the
+       loads back inside it, so that the router marks those nets alone with a
+       changed pin set; a net outside the choice without wires after the
+       global route stops the stage.
+     - Run margin-eco-1 (the fault); the change tried ahead of its route on
+       the kit-update level's database in a scratch folder
+       (``MARGIN_PLACE_ONLY=1``): the same 78 changes, 120 nets chosen and
+       120 nets without wires after the global route, each with new guides,
+       no clock net among them; its detailed route has not run
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

@@ -848,8 +848,12 @@ database. The frozen block stays as released.
    the hold it lacks in front of the endpoints of its worst paths.
 5. New and resized cells are legalized with every other cell locked. Only the
    nets whose pins changed, or whose cells moved or changed footprint, lose
-   their wires and get new global routes; the detailed route keeps every other
-   wire, and the stage reports the nets it routed, the markers per pass and the
+   their wires and get new global routes. The edits run with the global
+   router's incremental mode closed, since inside it the router destroys the
+   wire of every net that a tried and undone change touched (design review
+   31); the chosen nets lose their wires and one load pin each ahead of that
+   mode and get the pin back inside it, which marks them alone. The detailed
+   route keeps every other wire, and the stage reports the nets it routed, the markers per pass and the
    time. If the router leaves markers, or stops three times on pins without an
    access point, the round's nets are routed from the guides with every other
    signal net, and the summary says so.

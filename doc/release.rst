@@ -207,20 +207,32 @@ What changed so far
 - The cause of the shift-mode reading of run route-timing-4 (+11.2 ps against
   sign-off's +4.2 ps) is found: design review 28.
 
-Not run yet
+Runs so far
 -----------
 
-The stage has run only ahead of its route (``MARGIN_PLACE_ONLY=1``), in a
+The stage first ran ahead of its route (``MARGIN_PLACE_ONLY=1``), in a
 scratch folder, on the frozen block's global-route database with global-route
 parasitics and on its final database with its extraction (run
 margin-trial-1). On the final database it read sign-off's figures of
 route-timing-4 (setup +2.8 ps, hold +4.2 ps at FF, -10.7 ps at ``scan_in[15]``
 with ideal edges), made 14 swaps and 50 delay cells, and left 136 nets to
-route. These trials exercised its setup swaps, delay
-cells, input-port timing without drivers, legalization and the choice of nets
-to route; they are not figures of the block. Its route, extraction and rounds,
-its run on the kit-update level, ``make signoff`` with ``--record``, the views,
-the run record and the ``--release`` runs are still to come.
+route. These trials are not figures of the block.
+
+Its first run on the kit-update level (run margin-eco-1, flow commit cf3fb86)
+read release 1.0's figures (setup +1.1 ps, hold +5.0 ps at FF, +0.2 ps at
+``scan_in[15]`` with ideal edges) and made its first round's edits: 78
+changes, 43 of them delay cells, on 27 setup endpoints, 42 hold endpoints and
+``scan_in[15]``. Its detailed route did not end: the global router's
+incremental mode had destroyed the wires of 285 nets beyond the 120 that the
+stage chose (design review 31), each pass went over the whole die in about
+20 minutes, two passes left 6,064 and 4,552 markers, and the router stopped
+three times on pins without access points. It was stopped by hand ahead of
+its fallback. The stage now makes its edits with the incremental mode closed;
+that version has run only ahead of its route.
+
+Still to come: a routed and extracted round, ``make signoff`` with
+``--record``, the views, the run record with the worst paths at each mode and
+corner, and the ``--release`` runs.
 
 Weak points known so far
 ------------------------
@@ -229,9 +241,13 @@ Weak points known so far
   times that net without its wire delay (design review 30). The error can
   only add delay cells, and each round's extraction judges every figure, but
   a round may add cells that the extraction shows were not needed.
-- The stage's route, its fallback to the guides, its extraction and its
-  rounds have not run; the trials stopped ahead of the route
-  (run margin-trial-1).
+- The stage's route has not yet ended on any database, and its fallback to the
+  guides, its extraction and its rounds have not run (runs margin-trial-1 and
+  margin-eco-1).
+- Even with only the chosen nets to route, the installed detailed router goes
+  over the whole die in each pass (about 20 minutes on the kit-update level in
+  run margin-eco-1), so a round costs about as much as a full route's first
+  passes.
 - ``flow/scripts/margin_eco.tcl`` repeats procedures of
   ``flow/scripts/flavour_swap.tcl`` and ``flow/scripts/timing_eco.tcl``
   (routing shapes and footprints, flavours, cell and net states, extraction in

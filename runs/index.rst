@@ -229,3 +229,13 @@ that figure.
      - -
      - -
      - margin-trial-1.rst
+   * - margin-eco-1
+     - a91ff3a
+     - margin ECO stage on the kit-update level: first round's edits, detailed route stopped by hand after three stops on pins without access (no routed database)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - margin-eco-1.rst

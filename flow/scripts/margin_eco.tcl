@@ -769,10 +769,6 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
   incr round
   set round_start [clock seconds]
   remove_fillers
-  if {![grt::have_routes]} {
-    error "margin_eco: the database has no global route guides"
-  }
-  global_route -start_incremental
   set cells_before [cell_states]
   set pins_before [net_pins]
   set changes_before [llength $changes]
@@ -784,7 +780,6 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
   hold_scan_en 1
   if {[llength $changes] == $changes_before} {
     puts "margin_eco: round $round found no change to make, so the stage stops here"
-    global_route -end_incremental
     filler_placement $fillers
     incr round -1
     break
@@ -830,13 +825,49 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
       }
     }
   }
+  # The edits above ran with the global router's incremental mode closed. Inside it, the router
+  # destroys the wire of every net that its callbacks mark, and a trial that is undone marks
+  # its nets as well: in the first run on the kit-update level, 285 nets beyond the 162 chosen
+  # lost their wires that way (76 whose only change was a swap of one footprint, 209 with no
+  # change at all, 7 of them clock nets). So only the chosen nets are marked here: each loses
+  # its wire, and one load pin, ahead of the incremental mode, since the router counts every
+  # wire it finds then as used tracks; the pin goes back inside it, which marks the net with
+  # a changed pin set, so that the router gives it a new global route. The router reads the
+  # database's guides only after the edits, so that it knows the new nets.
+  set unhooked {}
   foreach name [dict keys $nets] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        lappend unhooked $iterm $net
+        break
+      }
+    }
+  }
+  # The global router reads its guides and builds its nets here, after the edits.
+  if {![grt::have_routes]} {
+    error "margin_eco: the database has no global route guides"
+  }
+  global_route -start_incremental
+  foreach {iterm net} $unhooked {
+    $iterm connect $net
   }
   global_route -end_incremental
+  set lost_wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getTermCount] > 1 \
+        && [$net getWire] eq "NULL" && ![dict exists $nets [$net getName]]} {
+      incr lost_wires
+    }
+  }
+  if {$lost_wires} {
+    error "margin_eco: round $round, $lost_wires nets that the stage did not choose have lost their wires"
+  }
   set routed [nets_without_wires]
   puts "margin_eco: round $round, [expr {[llength $changes] - $changes_before}] changes,\
     [dict size $nets] nets lose their wires, $routed nets to route"

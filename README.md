@@ -64,12 +64,17 @@ at SS and of hold at SS and FF in both modes, and at least 0 ps of hold at
 every input port in the views, where the ports have ideal edges (Release 1.1
 targets, below). A margin ECO stage after the ECO's flavour-swap stage
 (`flow/scripts/margin_eco.tcl`, block plan section "Margin ECO (release 1.1)")
-is in the chain that `make eco` and `make signoff` build. It has been tried
-only ahead of its route, on the frozen block's global-route and final
-databases (run margin-trial-1), and has not run on the kit-update level. Until it does, `signoff/tmob_eco.toml` carries
-the two timing targets as goals that release 1.0's database misses (setup
-+1.1 ps, hold +5.0 ps at FF), and `signoff/pending` lists them. The frozen
-block `tmob` stays as released.
+is in the chain that `make eco` and `make signoff` build. Its first run on the
+kit-update level (run margin-eco-1) made its first round's edits (78 changes,
+43 of them delay cells) and was stopped in that round's detailed route: the
+global router's incremental mode had destroyed the wires of 285 nets beyond
+the 120 that the stage chose, and the router stopped three times on pins
+without access points. The stage now makes its edits with that mode closed
+(design review 31); that version has run only ahead of its route. No
+database of release 1.1 has been routed, extracted or signed off, so
+`signoff/tmob_eco.toml` carries the two timing targets as goals that release
+1.0's database misses (setup +1.1 ps, hold +5.0 ps at FF), and
+`signoff/pending` lists them. The frozen block `tmob` stays as released.
 
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of both levels with every own check, and their hand-off views.
@@ -105,10 +110,10 @@ and the updated Liberty, both modes:
 
 | Target | Limit | Release 1.0 (kit-eco-4) | Release 1.1 |
 |---|---|---|---|
-| Setup at SS (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +1.1 ps | not run yet |
-| Hold at SS and FF (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +17.3 ps at SS, +5.0 ps at FF | not run yet |
-| Hold at every input port, views' path reports, ideal input edges (`make eco-port-hold`) | >= 0 ps | +0.2 ps at SS on `scan_in[15]` (the views' worst path); the per-port reports are new | not run yet |
-| Every release 1.0 target above | as above | met | not run yet |
+| Setup at SS (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +1.1 ps | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
+| Hold at SS and FF (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +17.3 ps at SS, +5.0 ps at FF | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
+| Hold at every input port, views' path reports, ideal input edges (`make eco-port-hold`) | >= 0 ps | +0.2 ps at SS on `scan_in[15]` (the views' worst path); the per-port reports are new | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
+| Every release 1.0 target above | as above | met | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
