@@ -128,7 +128,12 @@ What this run leaves
   same input in a scratch folder, with 4 threads: the same 78 changes, 120 nets
   chosen, and 120 nets without wires after the global route, each with new
   guides and none of them a clock net (checked on its saved database by a
-  scratch session). Its detailed route has not run.
+  scratch session). A scratch detailed route of that saved database (10
+  threads, the stage's router settings) was still in its pass 0 when the
+  session ended: 845 markers at 50% (13 min 54 s) and 1,262 at 70% (21 min
+  33 s), against 1,283 and 1,959 at those points in this run's first try. The
+  remaining markers are not yet read, and whether DRT-1231 comes back is not
+  yet known.
 - A frozen-block sign-off run with ``--record`` in the same session
   (``make signoff-tmob``, 3 cores, in a memory-limited group beside the route)
   failed its ``routing`` check because that group's 14 GB limit killed the
