@@ -118,6 +118,36 @@ does, although nearly every net kept its wire. The third try would have been
 followed by the stage's fallback (every signal net from its guides, about
 90 minutes in run kit-eco-4), which could not end inside the session.
 
+The tool's own lines, from ``build/tmob_eco/logs/5_4_kit_eco_margin.log``
+(the stage's log, copied aside before the stop; the kit ECO stage's
+``5_4_kit_eco: 5360 s`` and the flavour-swap stage's ``5_4_kit_eco_vt: 464 s``
+are from their own logs):
+
+.. code-block:: text
+
+   margin_eco: before, slow setup WNS ps 1.1
+   margin_eco: before, fast hold WNS ps, both modes 5.0
+   margin_eco: before, input port hold ps, ideal edges 0.2
+   margin_eco: round 1 setup pass 1, 27 endpoints under 13 ps
+   margin_eco: round 1 hold pass 1, 42 endpoints under 13 ps
+   margin_eco: round 1 u_axi_regs.axi_rdata[2]$_SDFF_PP0_/SI, 34.0 ps of wire delay in front of the delay cell counted by hand
+   margin_eco: round 1, 78 changes, 120 nets lose their wires, 405 nets to route
+   [ERROR DRT-1231] Pin u_drain.out_q\[640\]$_DFFE_PN_/SE does not have access point
+   margin_eco: router stopped on pins without access, 1 more nets lose their wires: net15351
+   [INFO DRT-0199]   Number of violations = 6064.
+   [INFO DRT-0199]   Number of violations = 4552.
+   [INFO DRT-0267] cpu time = 05:26:06, elapsed time = 00:25:08, memory = 30221.48 (MB), peak = 34387.05 (MB)
+   [ERROR DRT-1231] Pin u_drain.g_skid\[2\].skid_q\[246\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_signature.g_thread\[0\].g_bank\[3\].bits_q\[41\]$_SDFF_PP0_/SE does not have access point
+   margin_eco: router stopped on pins without access, 2 more nets lose their wires: _04012_ net15620
+
+The corrected stage's trial ahead of its route (scratch log, same input):
+
+.. code-block:: text
+
+   margin_eco: round 1, 78 changes, 120 nets lose their wires, 120 nets to route
+   margin_eco: stopped ahead of the route (MARGIN_PLACE_ONLY), 78 changes
+
 What this run leaves
 --------------------
 
