@@ -79,7 +79,7 @@ database of release 1.1 has been routed, extracted or signed off, so
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of both levels with every own check, and their hand-off views.
 Open: release 1.1 (no routed database of its margin ECO yet, run margin-eco-1 at commit cf3fb86; stage fixed in be11f31), thin margins (setup +2.8 ps on `tmob` and +1.1 ps on `tmob_eco`, hold
-+4.2 and +5.0 ps at FF, the ECO's worst SRAM read 80.5 ps against 80), and the
++4.2 and +5.0 ps at FF, the ECO's worst SRAM read 80.5 ps against 80; runs route-timing-4 and kit-eco-4), and the
 limits of the kit's checks listed under Targets; `doc/release.rst` lists them.
 
 ## Targets
