@@ -21,6 +21,8 @@
 # their guides with every other signal net (the route of the timing repair stage), and the
 # summary says so.
 #
+# MARGIN_ROUTE=guides skips the route of the round's nets alone and routes every signal net
+# from its guides at once.
 # MARGIN_FROM_ROUND=N starts from round N's saved routed database and its extraction.
 # MARGIN_PLACE_ONLY=1 stops after the first round's legalized database, ahead of its route,
 # for a trial of the edits.
@@ -887,6 +889,11 @@ while {![targets_met $figures_now] && $round < $max_rounds} {
     set route_record [list round $round nets 0 stuck 0 passes {} seconds 0 result "no route needed" \
       fallback no]
     set result clean
+  } elseif {$::env(MARGIN_ROUTE) eq "guides"} {
+    set route_record [list round $round nets $routed stuck 0 passes {} seconds 0 \
+      result "not tried (MARGIN_ROUTE = guides)" fallback no]
+    set result "not tried"
+    set message "MARGIN_ROUTE = guides"
   } else {
     lassign [route_round round$round] result passes seconds stuck message
     set route_record [list round $round nets $routed stuck $stuck passes $passes seconds $seconds \
