@@ -370,7 +370,9 @@ two rows were examined and are not faults.
        router leaves markers or stops three times on pins without access, the
        round's nets are routed from the guides with the rest, and the summary
        says so.
-     - Not yet run: the trials stopped ahead of the route
+     - Not met at the kit-update level: the chosen nets' route did not
+       converge in three tries (design review 32), so that level routes every
+       signal net from its guides (run margin-eco-2)
    * - 30
      - In trials of the margin stage, a delay cell's change of a net's pins
        dropped the net's extracted parasitics in the timer, so its other
@@ -413,6 +415,37 @@ two rows were examined and are not faults.
        (``MARGIN_PLACE_ONLY=1``): the same 78 changes, 120 nets chosen and
        120 nets without wires after the global route, each with new guides,
        no clock net among them; its detailed route has not run
+   * - 32
+     - With only its 120 chosen nets to route (run margin-eco-2), the margin
+       stage's detailed route on the kit-update level stopped at 85% of its
+       first pass with DRT-1231 on ``u_drain.out_q[640]/SE``, the same pin as
+       in run margin-eco-1. That flop neither moved nor changed, and no
+       changed cell stands in its row or the rows beside it. With that net's
+       wire destroyed, the second try left 3,953 markers after its first pass
+       and about 3,600 in its second, 8% a pass, while each pass covered the
+       whole die in about 23 minutes at 33 GB.
+     - High
+     - At the kit-update level the stage routes every signal net from its
+       guides (``MARGIN_ROUTE = guides`` in ``flow/eco.mk``), as the kit ECO's
+       own route did to zero markers, with guards of 7 ps of setup and 5 ps of
+       hold, because every wire then moves. The route of the chosen nets
+       alone stays the stage's default. Its cause is not found: the count of
+       the second try began at the first try's 1,840 markers, and the same
+       parts of the die added the same counts again.
+     - Runs margin-eco-1 and margin-eco-2 (three tries of the chosen nets'
+       route, then the route from the guides)
+   * - 33
+     - After the route from the guides (run margin-eco-2), the margin stage's
+       own figures, with both corners in one session and ``scan_en`` free,
+       read hold of -6.4 ps at SS and -7.5 ps at FF (20 endpoints under
+       10 ps), while ``flow/scripts/mode_timing.tcl`` on the same database,
+       one mode and corner a session, read +32.0 ps and +13.9 ps in both
+       modes. The kit's notes warn that a session with several corners mixes
+       their delays.
+     - High
+     - Not fixed yet. The stage's round figures should come from one-corner
+       sessions, as its final mode reports do.
+     - Run margin-eco-2 (scratch one-corner sessions on its routed round)
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

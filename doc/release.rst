@@ -230,7 +230,19 @@ three times on pins without access points. It was stopped by hand ahead of
 its fallback. The stage now makes its edits with the incremental mode closed;
 that version has run only ahead of its route.
 
-Still to come: a routed and extracted round, ``make signoff`` with
+Its second run (run margin-eco-2) routed the same 120 nets alone first. The
+router stopped again on ``u_drain.out_q[640]/SE``, and its retry left 3,953
+markers after one pass and about 3,600 in the next, so it was stopped (design
+review 32). Flow commit 1c7fa1b then routes every signal net from its guides at
+this level, with guards of 7 ps of setup and 5 ps of hold. The first round
+made 243 changes (30 swaps, 22 resized cells, 191 delay cells) and routed
+73,188 nets to zero markers in 4,922 s. One-corner sessions on that round read
+setup +3.3 ps at SS (4 endpoints under 10 ps) and hold +13.9 ps at FF in both
+modes. The stage's own two-corner figures read -7.5 ps of hold at FF (design
+review 33), and its second round crashed in the timer, so no final database
+was written.
+
+Still to come: a round that meets the setup target, ``make signoff`` with
 ``--record``, the views, the run record with the worst paths at each mode and
 corner, and the ``--release`` runs.
 
@@ -241,9 +253,13 @@ Weak points known so far
   times that net without its wire delay (design review 30). The error can
   only add delay cells, and each round's extraction judges every figure, but
   a round may add cells that the extraction shows were not needed.
-- The stage's route has not yet ended on any database, and its fallback to the
-  guides, its extraction and its rounds have not run (runs margin-trial-1 and
-  margin-eco-1).
+- The route of the changed nets alone has not converged on the kit-update
+  level (design review 32), and the route from the guides that replaces it
+  moves every wire, by more than the 7 ps setup guard on four endpoints (run
+  margin-eco-2).
+- The stage's in-session figures, with both corners loaded, disagree with
+  one-corner sessions on hold (design review 33), and the timer crashed in its
+  second round (run margin-eco-2).
 - Even with only the chosen nets to route, the installed detailed router goes
   over the whole die in each pass (about 20 minutes on the kit-update level in
   run margin-eco-1), so a round costs about as much as a full route's first

@@ -239,3 +239,13 @@ that figure.
      - -
      - -
      - margin-eco-1.rst
+   * - margin-eco-2
+     - a91ff3a
+     - margin ECO stage on the kit-update level: chosen nets' route stopped (no convergence), then round 1 routed from the guides to zero markers; round 2 crashed in the timer (no final database)
+     - +3.3
+     - 0
+     - +13.9
+     - 0
+     - 0 (router)
+     - -
+     - margin-eco-2.rst

@@ -64,21 +64,22 @@ at SS and of hold at SS and FF in both modes, and at least 0 ps of hold at
 every input port in the views, where the ports have ideal edges (Release 1.1
 targets, below). A margin ECO stage after the ECO's flavour-swap stage
 (`flow/scripts/margin_eco.tcl`, block plan section "Margin ECO (release 1.1)")
-is in the chain that `make eco` and `make signoff` build. Its first run on the
-kit-update level (run margin-eco-1) made its first round's edits (78 changes,
-43 of them delay cells) and was stopped in that round's detailed route: the
-global router's incremental mode had destroyed the wires of 285 nets beyond
-the 120 that the stage chose, and the router stopped three times on pins
-without access points. The stage now makes its edits with that mode closed
-(design review 31); that version has run only ahead of its route. No
-database of release 1.1 has been routed, extracted or signed off, so
-`signoff/tmob_eco.toml` carries the two timing targets as goals that release
-1.0's database misses (setup +1.1 ps, hold +5.0 ps at FF), and
-`signoff/pending` lists them. The frozen block `tmob` stays as released.
+is in the chain that `make eco` and `make signoff` build. Routing only the
+nets that it changes did not converge in three tries (runs margin-eco-1 and
+margin-eco-2, design review 32), so at the kit-update level the stage routes
+every signal net from its guides (`MARGIN_ROUTE = guides` in `flow/eco.mk`).
+Its first round so routed to zero markers (run margin-eco-2, flow commit
+1c7fa1b) and reads setup +3.3 ps at SS and hold +13.9 ps at FF in one-corner
+sessions; the setup target is missed there, the stage's own two-corner
+figures disagree on hold (design review 33), and its second round crashed in
+the timer, so no database of release 1.1 has been finished or signed off.
+`signoff/pending` lists the two timing goals. The frozen block `tmob` stays
+as released, and its sign-off with `--record` passed again at flow commit
+1c7fa1b (SIGNOFF PASS, 28 checks, figures equal to `runs/signoff.csv`).
 
 Closed: the RTL, the bench and the model checks, the floorplan, the flow to
 GDS, sign-off of both levels with every own check, and their hand-off views.
-Open: release 1.1 (no routed database of its margin ECO yet, run margin-eco-1 at commit cf3fb86; stage fixed in be11f31), thin margins (setup +2.8 ps on `tmob` and +1.1 ps on `tmob_eco`, hold
+Open: release 1.1 (best routed round setup +3.3 ps, not signed off, run margin-eco-2 at commit 1c7fa1b), thin margins (setup +2.8 ps on `tmob` and +1.1 ps on `tmob_eco`, hold
 +4.2 and +5.0 ps at FF, the ECO's worst SRAM read 80.5 ps against 80; runs route-timing-4 and kit-eco-4), and the
 limits of the kit's checks listed under Targets; `doc/release.rst` lists them.
 
@@ -110,10 +111,10 @@ and the updated Liberty, both modes:
 
 | Target | Limit | Release 1.0 (kit-eco-4) | Release 1.1 |
 |---|---|---|---|
-| Setup at SS (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +1.1 ps | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
-| Hold at SS and FF (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +17.3 ps at SS, +5.0 ps at FF | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
-| Hold at every input port, views' path reports, ideal input edges (`make eco-port-hold`) | >= 0 ps | +0.2 ps at SS on `scan_in[15]` (the views' worst path); the per-port reports are new | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
-| Every release 1.0 target above | as above | met | not measured: no routed database yet (run margin-eco-1 stopped in its first route) |
+| Setup at SS (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +1.1 ps | +3.3 ps, 4 endpoints under 10 ps, one-corner session on the first routed round, not signed off (margin-eco-2) |
+| Hold at SS and FF (goal in `signoff/tmob_eco.toml`) | >= +10 ps | +17.3 ps at SS, +5.0 ps at FF | +32.0 ps at SS, +13.9 ps at FF, both modes, one-corner sessions, not signed off (margin-eco-2) |
+| Hold at every input port, views' path reports, ideal input edges (`make eco-port-hold`) | >= 0 ps | +0.2 ps at SS on `scan_in[15]` (the views' worst path); the per-port reports are new | +5.4 ps at FF on `axi_wdata[7]`, the stage's view sessions, not from `make eco-views` (margin-eco-2) |
+| Every release 1.0 target above | as above | met | not measured: no final database (margin-eco-2) |
 
 DRC passes on the 92 windows of 459 that the deck ran on, and LVS passes as far
 as ASAP7 allows (metal and vias traced to the cell pins, no device extraction).
