@@ -397,8 +397,10 @@ with ideal input edges (``views/tmob_slow.ports.rpt`` and
 ``views/tmob_fast.ports.rpt``, written by ``flow/scripts/views.tcl``), so that
 the top knows, port by port, what its driver and wire must bring where a figure
 is negative. Release 1.1 holds the ECO's figures to 0 ps or more (README,
-Release 1.1 targets); it has no routed database yet, so no such report of
-either level is recorded. The margin ECO's own view-mode sessions on release
+Release 1.1 targets); it has no final database yet, so no such report of
+either level is recorded. On the margin ECO's first routed round (run
+margin-eco-2, not signed off) the stage's view sessions read the worst ports as
+``l2_drain_ready`` +21.0 ps at SS and ``axi_wdata[7]`` +5.4 ps at FF. The margin ECO's own view-mode sessions on release
 1.0's ECO database (run margin-eco-1, ahead of its edits) read the worst
 ports as ``scan_in[15]`` +0.2 ps and ``l2_drain_ready`` +21.8 ps at SS, and
 ``axi_wdata[7]`` +5.6 ps and ``axi_wdata[29]`` +5.9 ps at FF: against release
