@@ -176,3 +176,29 @@ What this run leaves
   the saved routed round.
 - One slew miss after the route, seen by the stage's session only; not read
   further.
+
+Frozen block sign-off in the same session
+-----------------------------------------
+
+``make signoff-tmob SIGNOFF_FLAGS=--record NUM_CORES=10`` at flow commit
+1c7fa1b, during the stage's edits, on the frozen block's final database of
+release 1.0 (its inputs unchanged, so nothing was rebuilt; about 25 minutes).
+The figures it wrote equal those already in ``runs/signoff.csv``, which
+therefore has no change. From its log:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1193 s
+   PASS  ir           2 of 2 items passed, 1280 s
+   PASS  drc          3 of 3 items passed, 1390 s
+   PASS  clocks       13 of 13 items passed, 1498 s
+   SIGNOFF PASS tmob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   scan-sim: PASS
+   vt-share: PASS
+   reset-xcheck: PASS
+   floorplan: PASS
+   tmob: signed off
+
+Not run in this session: the ECO level's final stage, ``make eco-views``,
+``make signoff-eco`` and the ``--release`` runs, since the stage wrote no
+database.
