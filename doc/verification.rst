@@ -222,6 +222,12 @@ check failed while it ran.
        in the cycle before the request rises, after which the commit ends
        without fail or lines. An abort in the cycle after the handshake,
        which is ignored and counted (design review 14).
+   * -
+     - ``respill_while_last_line_held``
+     - A commit's only line held on the drain port while the committing
+       thread spills again, which is dropped as a protocol error. A snoop of
+       the held line taken after that spill must still answer conflict, and
+       the line drains and the commit ends without fail.
    * - ``deadlock``
      - ``drain_held_for_other_spill``
      - The L2 holds the drain until it has spilled a line of the other thread;

@@ -5,6 +5,10 @@
 // its own clock gate, opened for each spill of its thread in P2. The late P2 write decision
 // goes to the flops' data, because at the gate it had lost the depth of the gate's own
 // subtree and the gate's setup time, and missed 850 MHz after the clock tree.
+// The wipe on the flops' data is armed ahead of the clear, so the gate opens for a spill only
+// while no wipe is armed: an armed wipe takes effect in the cycle of the clear alone. No
+// written spill of the thread meets an armed wipe, so only spills that write nothing lose
+// their P2 opening.
 
 module tmob_signature #(
   parameter int SIG_BITS = 1024,
@@ -36,7 +40,7 @@ module tmob_signature #(
     logic [3:0] probe_bit;
     logic       nonempty_q;
 
-    assign bank_enable = core_reset | clear[t] | set_stage[t];
+    assign bank_enable = core_reset | clear[t] | (set_stage[t] & !wipe[t]);
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic                 bank_clock;
@@ -76,6 +80,7 @@ module tmob_signature #(
     assign nonempty[t] = nonempty_q;
 
     wipe_without_set: assert property (@(posedge clk) core_reset || !(set_enable[t] && wipe[t]));
+    wipe_only_at_clear: assert property (@(posedge clk) core_reset || !(bank_enable && wipe[t]) || clear[t]);
     set_within_stage: assert property (@(posedge clk) core_reset || !set_enable[t] || set_stage[t]);
   end
 

@@ -277,6 +277,42 @@ package tmob_tb_cases_l2_pkg;
                                       commit.accepted, l2.abort_taken, commit.fail, commit.lines, errors)));
     endtask
 
+    // A spill of the committing thread while the commit's last line waits
+    // on the drain port is a protocol error. The waiting line stays present,
+    // so a snoop of it taken after that spill's P2 answers conflict.
+    task automatic respill_while_last_line_held();
+      spill_item first;
+      spill_item again;
+      snoop_item probe;
+      commit_item commit;
+      longint offered;
+      bit [31:0] errors;
+      begin_empty("respill_while_last_line_held");
+      first = spill_in(0, line_at(100, 1), t0);
+      l2.drain_mode = DRAIN_HOLD;
+      l2.drain_release = -1;
+      commit = commit_in(0, t0 + 2);
+      for (int i = 0; i < 40 && ports.l2_drain_valid !== 1'b1; i++)
+        ports.wait_sync();
+      offered = ports.cycle;
+      again = spill_in(0, line_at(101, 1), offered + 2);
+      probe = snoop_in(first.addr, offered + 6);
+      l2.drain_release = offered + 12;
+      l2.wait_commit(commit);
+      snoop.wait_answer(probe);
+      l2.drain_mode = DRAIN_READY;
+      l2.drain_release = -1;
+      read_register(ADDR_COUNTER0 + 12'h14, errors);
+      wait_quiet();
+      void'(report.end_case(again.accepted == offered + 2 && probe.accepted == offered + 6
+                            && probe.conflict == 2'b01 && drained_one(first.addr, first.data)
+                            && l2.drained[0].cycle == offered + 12 && commit.done == offered + 13
+                            && !commit.fail && errors == 1,
+                            $sformatf("line offered %0d, spill %0d, snoop %0d answered %b, %0d lines, done %0d, PROTOCOL_ERRORS %0d",
+                                      offered, again.accepted, probe.accepted, probe.conflict, l2.drained.size(),
+                                      commit.done, errors)));
+    endtask
+
     task automatic run_ordering();
       spill_with_commit("spill_with_commit_below", 40, 3);
       spill_with_commit("spill_with_commit_above", 3, 40);
@@ -293,6 +329,7 @@ package tmob_tb_cases_l2_pkg;
       abort_waiting_commit();
       abort_before_commit_request();
       abort_after_commit_cycle();
+      respill_while_last_line_held();
     endtask
 
     // The L2 holds the drain until it has spilled a line of the other
