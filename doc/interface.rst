@@ -106,7 +106,8 @@ L2 spill, drain and transaction control (west)
      - 1
      - clk
      - in 470
-     - A spilled line is offered.
+     - A spilled line is offered. The L2 may withdraw or change a spill until
+       it is taken.
    * - ``l2_spill_ready``
      - out
      - 1
@@ -505,7 +506,8 @@ Addresses are byte addresses of 32-bit registers.
      - RO
      - 0x0000_0000
      - [0] SEED_PENDING. [1] COMMIT_ACTIVE. [2] COMMIT_THREAD, the thread of
-       the active or most recent commit. [5:4] OVERFLOW, equal to
+       the active or most recent commit. It changes with COMMIT_ACTIVE, from
+       *c* + 1. [5:4] OVERFLOW, equal to
        ``l2_overflow``. Other bits read as 0.
    * - 0x008
      - PARAMS
@@ -557,10 +559,11 @@ Access rules:
 
 - Every write and read ends with OKAY or SLVERR. A misaligned address
   (addr[1:0] ≠ 0), an unmapped address, or a write to STATUS or PARAMS gets
-  SLVERR and has no effect. A read that gets SLVERR returns 0.
-- ``axi_wstrb`` masks the bytes of CTRL and SEED0 to SEED3. A write with no
-  strobe set changes nothing and still gets OKAY. A write to SEED0 to SEED3 sets
-  SEED_PENDING whatever its strobes.
+  SLVERR whatever its strobes and has no effect. A read that gets SLVERR
+  returns 0.
+- ``axi_wstrb`` masks the bytes of CTRL and SEED0 to SEED3, so a write to them
+  with no strobe set changes no bits and gets OKAY. A write to SEED0 to SEED3
+  sets SEED_PENDING whatever its strobes.
 - A write to a counter (RW0) clears it to 0 whatever its strobes and data.
 - Counters are 32 bits and saturate at 0xFFFF_FFFF. Events in one cycle add up,
   so eight corrected words of one line add 8.
@@ -669,10 +672,10 @@ cycle. For each thread *t*, with ``sig_hit[t]`` the signature result (forced to
   up in its own tags at any time from *c* on, so the block answers for every
   line it held in *c*.
 - The tags are taken in S2 when a spill is in P1 or P2 in that cycle (taken in
-  *c* or *c* + 1), or when the drain reads a tag in that cycle. The drain reads
-  one tag in D1 of each line it sends. A testbench that does not model the
-  drain pipeline should take the tags as possibly taken in every cycle of an
-  active commit.
+  *c* or *c* + 1), whether or not its P2 writes it, or when the drain reads a
+  tag in that cycle. The drain reads one tag in D1 of each line it sends. A
+  testbench that does not model the drain pipeline should take the tags as
+  possibly taken in every cycle of an active commit.
 
 From this rule follow the guarantees that verification checks:
 
@@ -706,7 +709,8 @@ in the cycle of the done pulse. STATUS.COMMIT_ACTIVE reads 1 from *c* + 1 to
 
 The commit starts in cycle *s*, the first cycle from *c* + 1 on in which no
 spill of either thread used the arrays (P1 to P3) in that cycle or the one
-before, and T was not cleared in the one before. So *s* is *c* + 1 at the
+before, and T was not cleared in the one before. A spill uses them in P1 and
+P2, and in P3 only when it is written. So *s* is *c* + 1 at the
 earliest and *c* + 5 at the latest (a spill taken in *c* holds the arrays in
 *c* + 1 to *c* + 3). A spill of T taken in *c* or earlier belongs to the commit
 and is drained if it was written. The commit then ends in one of three ways:
@@ -774,8 +778,8 @@ Abort
 An abort of thread T is sampled in cycle *a* and is always taken.
 
 - If T's commit is active in *a* after its handshake cycle, from *c* + 1 to
-  the cycle before its done pulse, the abort is ignored and counted in
-  PROTOCOL_ERRORS.
+  the cycle before its done pulse, the abort is ignored, has no other effect,
+  and is counted in PROTOCOL_ERRORS.
 - Otherwise T's valid bits, its signature and ``l2_overflow[T]`` clear at the
   end of *a* + 1, and ``l2_overflow[T]`` is low at the port from *a* + 2.
   Snoops taken in *a* − 1 or later no longer see T's lines as present.
@@ -807,7 +811,9 @@ Register access
 ~~~~~~~~~~~~~~~
 
 The slave takes one write and one read at a time, and each takes one aclk cycle
-to decode before it responds. Below, W is the aclk edge that ends the cycle of a
+to decode before it responds. A write is in progress from its handshake to the
+aclk cycle of its B handshake, and a read from its handshake to the cycle of
+its R handshake. Below, W is the aclk edge that ends the cycle of a
 handshake.
 
 - Write. The slave raises ``axi_awready`` and ``axi_wready`` together, for one
@@ -874,8 +880,8 @@ Thread 0 spills LA 0x123_4567_89AB (set 0x1D) in cycle 10 and LA 0x1 (set
    * - 12
      - ``l2_spill_ready`` high. The second line is taken.
      - P2 of the first line. All ways are invalid, so rule 4 picks way 0,
-       entry 116. Tag macro 0 is written at row 0x1D, and signature bits 101,
-       251, 16 and 122 of thread 0 are set at the end of the cycle. P0 of the
+       entry 116. Tag macro 0 is written at row 0x1D, and signature bits 75,
+       188, 12 and 91 of thread 0 are set at the end of the cycle. P0 of the
        second line.
    * - 13
      - ``l2_spill_ready`` low.
@@ -885,7 +891,7 @@ Thread 0 spills LA 0x123_4567_89AB (set 0x1D) in cycle 10 and LA 0x1 (set
    * - 14
      - ``l2_spill_ready`` high.
      - P2 of the second line. Way 0 of set 0x01, entry 4, with signature bits
-       231, 3, 79 and 108.
+       173, 2, 59 and 81.
    * - 15
      -
      - P3 of the second line. Bank 0 row 2 is written, and entry 4 is valid
@@ -908,7 +914,7 @@ A snoop of LA 0x123_4567_89AB is taken in cycle 16.
      - S0. Address registered at the north edge.
    * - 17
      -
-     - S1. Bank indices 101, 251, 16, 122 and set 0x1D are registered.
+     - S1. Bank indices 75, 188, 12, 91 and set 0x1D are registered.
    * - 18
      -
      - S2. All four bits of thread 0 are set, so thread 0 hits. Thread 1
@@ -973,16 +979,16 @@ in *s* = 23. Two snoops of LA 0x1 are taken in cycles 26 and 27.
    * - 30
      - LA 0x123_4567_89AB with ``l2_drain_last`` = 1. The L2 takes it, so
        *h* = 30.
-     - The second snoop is in S3. Valid[4] is clear, so the exact result is
-       2'b00. Valid[116] and the signature of thread 0 clear at the end of the
-       cycle.
+     - The second snoop is in S3. Valid[4] is clear, but the L2 took LA 0x1
+       in cycle 29, so the drained result gives 2'b01. Valid[116] and the
+       signature of thread 0 clear at the end of the cycle.
    * - 31
      - ``l2_commit_done`` high, ``l2_commit_fail`` = 0, ``l2_done_thread`` = 0,
        and ``l2_commit_ready`` high again. ``snoop_rsp_conflict`` = 2'b01 for
        the first snoop.
      -
    * - 32
-     - ``snoop_rsp_conflict`` = 2'b00 for the second snoop.
+     - ``snoop_rsp_conflict`` = 2'b01 for the second snoop.
      -
 
 Here *h* − *c* + 1 = 9. For 512 lines the same pipeline gives 519.
@@ -1203,9 +1209,10 @@ the reset value.
 In cycle E the block is empty, CTRL is 0x0000_0003 and no seed is pending, so
 ``l2_spill_ready``, ``l2_commit_ready`` and ``snoop_req_ready`` are high, and a
 spill, commit or snoop presented in E is taken in E. ``axi_arready`` is high in
-aclk cycle E. A write that was held valid through the reset can be taken in
-aclk cycle E, and one first presented in aclk cycle E is taken in the next aclk
-cycle.
+aclk cycle E, unless a read response is still owed. A write held valid in the
+last aclk cycle of the reset is taken in aclk cycle E, unless a write response
+is still owed. A write first presented in aclk cycle E is taken in the next
+aclk cycle.
 
 AXI reset
 ~~~~~~~~~

@@ -765,9 +765,12 @@ Kit update (ECO)
 The kit update arrives after the RTL freeze. It bans every AOI, OAI, AO and OA
 cell with a three-input stack and the smallest SLVT buffers and inverters, and
 it raises the wire capacitance per unit length on M2 to M5 by 10%, in the layer
-RC and in the extraction rules. The script that applies the update writes the
-banned cells into the kit copy's dont-use list, and the ECO reads them from
-there. We close it by ECO on the frozen database, without any RTL
+RC and in the extraction rules. The smallest SLVT buffer is
+``HB1xp67_ASAP7_75t_SL``, and the smallest SLVT inverters are ``INVx1``,
+``INVxp33`` and ``INVxp67`` (``_ASAP7_75t_SL``). These four are banned, and
+``BUFx2_ASAP7_75t_SL`` stays allowed. The script that applies the update
+writes the banned cells into the kit copy's dont-use list, and the ECO reads
+them from there. We close it by ECO on the frozen database, without any RTL
 change:
 
 1. A script applies the update to a run-time copy of the installed kit under

@@ -320,8 +320,7 @@ Choices where the specification leaves room
 
 - During an active commit the bench does not model which cycles the drain
   reads a tag, so a snoop with a signature hit may answer either way unless
-  the line is present. The same holds when the spill in P1 or P2 has been
-  dropped by an abort.
+  the line is present.
 - A pending seed set is taken as possibly switched once a cycle has had both
   signatures empty, no spill in P0 to P2 and the spill port closed. The next
   spill then uses the new seeds, and SEED_PENDING may read either value until
@@ -338,6 +337,9 @@ Choices where the specification leaves room
 What is not checked
 -------------------
 
+- The exact answer of a snoop whose S2 meets a spill in P1 or P2 that an abort
+  or a protocol error drops. The tags are taken then, but the scoreboard
+  accepts either answer.
 - That ``l2_spill_ready`` is high whenever the rules allow it. Only the
   spill_interval figure measures it.
 - The drain pipeline's internal timing (D0 to D4) and the exact cycle of a
