@@ -25,17 +25,9 @@ kit-swap-check: $(KIT_SWAP_MAP)
 # setup margin of 15 ps covers the step from the global-route estimate to extraction at 95%
 # of the endpoints (5% quantile -13.6 ps, 1% -20.8 ps, run route-timing-4); the flavour-swap
 # stage after the route takes the rest.
-# The margin ECO routes every signal net from its guides here. The route of its changed nets
-# alone did not converge on this level in three tries (runs margin-eco-1 and margin-eco-2: the
-# router stopped on a pin without access each time, and then left 3,953 markers after its
-# first pass and about 3,600 after its second). Every wire then moves, and the kit's notes
-# give slack within 7 ps after such a route, so the setup guard is 7 ps. Delays at FF are
-# about 0.6 times those at SS here (clock insertion 233 against 398 ps, run kit-eco-4), so
-# the hold guard is 5 ps.
 ECO_MAKE = $(MAKE) --no-print-directory TMOB_BUILD=$(ECO_BUILD) KIT_MK=$(KIT_UPDATE)/kit.mk \
   ECO_STAGE=5_4_kit_eco ECO_INPUT=$(TMOB_BUILD)/6_final.odb ECO_EDIT_SCRIPT=$(FLOW_SCRIPTS)/kit_eco_edits.tcl \
-  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=15 FINAL_INPUT=$(ECO_BUILD)/5_4_kit_eco_margin.odb \
-  MARGIN_ROUTE=guides MARGIN_SETUP_GUARD=7 MARGIN_HOLD_GUARD=5 \
+  ECO_PARASITICS=global_route TIMING_ECO_SETUP_MARGIN=15 \
   KIT_SWAP_MAP=$(KIT_SWAP_MAP) KIT_SWAP_REPORT=$(ECO_BUILD)/reports/5_4_kit_swap.rpt \
   KIT_BANNED_CELLS=$(KIT_UPDATE)/banned_cells.txt \
   ECO_EDIT_INPUTS="$(FLOW_SCRIPTS)/kit_swap.tcl $(KIT_SWAP_MAP) $(KIT_UPDATE)/banned_cells.txt"

@@ -6,7 +6,7 @@ ENDPOINT_SLACKS := $(FLOW_SCRIPTS)/endpoint_slacks.tcl
 REPORTS := $(TMOB_BUILD)/reports
 VIEWS := $(TMOB_BUILD)/views
 
-.PHONY: stitch cts grt route timing-eco flavour-swap margin-eco final views clock-report-selftest
+.PHONY: stitch cts grt route timing-eco flavour-swap final views clock-report-selftest
 
 # Scan chains and port buffers
 $(eval $(call openroad_stage,3_1_stitch,scan_stitch.tcl,$(TMOB_BUILD)/3_place.odb $(TMOB_FUNC_SDC),))
@@ -80,30 +80,7 @@ $(eval $(call openroad_stage,$(SWAP_STAGE),flavour_swap.tcl,$(TMOB_BUILD)/$(ECO_
 
 flavour-swap: $(TMOB_BUILD)/$(SWAP_STAGE).odb
 
-# Margin ECO on the routed block, after the flavour-swap stage
-# Setup and hold are raised to their targets at SS and FF by flavour swaps, sizing and delay
-# cells, and only the nets whose pins changed or moved are routed again. The guards cover
-# the step from the stage's estimate on the changed nets to their extraction; the stage
-# extracts after each route and starts another round while a target is missed. The kit-update
-# level reads its database into final (FINAL_INPUT in flow/eco.mk); the frozen block does not
-# run it.
-export MARGIN_STAGE := $(ECO_STAGE)_margin
-export MARGIN_SETUP_TARGET ?= 10
-export MARGIN_HOLD_TARGET ?= 10
-export MARGIN_SETUP_GUARD ?= 3
-export MARGIN_HOLD_GUARD ?= 3
-export MARGIN_ROUNDS ?= 3
-export MARGIN_ROUTE ?= nets
-$(eval $(call openroad_stage,$(MARGIN_STAGE),margin_eco.tcl,$(TMOB_BUILD)/$(SWAP_STAGE).odb \
-  $(TMOB_BUILD)/$(ECO_STAGE).spef $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) $(TMOB_SHIFT_SDC) $(TIMING_SUMMARY) \
-  $(FLOW_SCRIPTS)/mode_timing.tcl $(FLOW_SCRIPTS)/port_report.tcl,\
-  $(ROUTE_THREADS) $(MARGIN_SETUP_TARGET) $(MARGIN_HOLD_TARGET) $(MARGIN_SETUP_GUARD) $(MARGIN_HOLD_GUARD) \
-  $(MARGIN_ROUNDS) $(MARGIN_ROUTE) $(FLAVOUR_SWAP_SRAM_MARGIN) $(TIMING_ECO_CLOCK_SLEW)))
-
-margin-eco: $(TMOB_BUILD)/$(MARGIN_STAGE).odb
-
 # Final database, parasitics and reports
-# Its input is the flavour-swap stage's database, or the margin ECO's where a level runs it.
 export FINAL_INPUT ?= $(TMOB_BUILD)/$(SWAP_STAGE).odb
 $(eval $(call openroad_stage,6_final,final.tcl,$(FINAL_INPUT) $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) \
   $(TIMING_SUMMARY) $(ENDPOINT_SLACKS) $(TMOB_CLOCK_REPORT),))

@@ -8,9 +8,13 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Shift holds scan_en high, which selects the scan input of every flop and keeps the
-# SRAM chip enables off.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_en high, which selects the scan input of every flop and keeps the SRAM
+# chip enables off. The constant is set on the scan flops' SE pins and not on the port:
+# scan_en also drives the SE pin of every clock gate, and OpenSTA passes no clock edge
+# through a gate whose SE pin is held at 1, which would leave every register behind a gate,
+# and every scan hop into or out of one, untimed. With the port free the gates pass the
+# clock, and the paths from scan_en to the gates and to the SRAM enables are timed as well.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SE"]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -474,7 +474,7 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design_with_scan_en
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_hold_with_scan_en $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -40,7 +40,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_hold_with_scan_en $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing.rpt

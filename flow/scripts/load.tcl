@@ -66,3 +66,14 @@ proc repair_design_with_scan_en {} {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Hold repair with scan_en free
+# With scan_en held low, the kit's SI hold checks that are conditioned on SE are off, and so
+# are the paths from scan_en itself. Hold is repaired with scan_en free, so that every scan
+# hop also meets the checks that shift mode applies. The clock tree, edges, uncertainty and
+# derates are those of shift mode, and a hold check does not see the period.
+proc repair_hold_with_scan_en {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}

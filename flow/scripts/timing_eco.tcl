@@ -235,7 +235,7 @@ if {!$from_placed} {
 
   # Hold at both corners
   set hold_margin $::env(TIMING_ECO_HOLD_MARGIN)
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_with_scan_en $hold_margin
 
   # Slew and capacitance
   repair_design_with_scan_en
