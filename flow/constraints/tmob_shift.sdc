@@ -1,8 +1,13 @@
 # TMOB scan shift mode, in ps and fF
 
 # Clocks
-# The tester drives one scan clock into both clock ports during shift.
-create_clock -name scan_clk -period 10000 [get_ports {clk aclk}]
+# The tester drives one scan clock into both clock ports during shift. It is written as one
+# clock on each port with the same waveform, which times every path between them as before,
+# so that each port's budget counts from the registers of its own interface as in
+# functional mode. With one clock on both ports the reference register came from both trees
+# and sat 17 ps earlier at FF than the functional one (tree database, run full-5).
+create_clock -name scan_clk -period 10000 [get_ports clk]
+create_clock -name scan_aclk -period 10000 [get_ports aclk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -33,11 +38,23 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 set_timing_derate -cell_check -early 1.10 $sram_cells
 set_timing_derate -cell_check -late 1.10 $sram_cells
 
-# Port budgets, every port against the scan clock
+# Port budgets against the scan clock of each port's interface
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$scan_outside -max 1176 $data_inputs
-set_input_delay {*}$scan_outside -min 0 $data_inputs
-set_output_delay {*}$scan_outside -max 1176 [all_outputs]
-set_output_delay {*}$scan_outside -min 0 [all_outputs]
+set scan_aclk_outside [at_mean_arrival scan_aclk]
+
+# L2, snoop and scan ports, with the core reset
+set clk_inputs [get_ports {l2_* snoop_* scan_* rst_n} -filter "direction == input"]
+set clk_outputs [get_ports {l2_* snoop_* scan_*} -filter "direction == output"]
+set_input_delay {*}$scan_outside -max 1176 $clk_inputs
+set_input_delay {*}$scan_outside -min 0 $clk_inputs
+set_output_delay {*}$scan_outside -max 1176 $clk_outputs
+set_output_delay {*}$scan_outside -min 0 $clk_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$scan_aclk_outside -max 1176 $axi_inputs
+set_input_delay {*}$scan_aclk_outside -min 0 $axi_inputs
+set_output_delay {*}$scan_aclk_outside -max 1176 $axi_outputs
+set_output_delay {*}$scan_aclk_outside -min 0 $axi_outputs
