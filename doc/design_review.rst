@@ -6,10 +6,11 @@ working concrete cases through it: ordinary traffic, limits, errors and mode
 changes, and the timing, area and power budgets. Rows 1 to 11 come from that
 check. Rows 12 to 15 came from a later review of the plan and the requirements,
 and are listed in the order they were found. Rows 16 to 24 came from reading
-the records of the first routed run, full-2, against its sign-off misses, and
-rows 25 to 31 from release 1.1's job on the kit-update level's margins. Each numbered row is a fault shown
-by a failing case, with the fix and the test or run that covers it. The last
-two rows were examined and are not faults.
+the records of the first routed run, full-2, against its sign-off misses.
+Rows 25 to 33 came from release 1.1's job on the kit-update level's margins,
+and row 34 from a failing bench case after release 1.0. Each numbered row is a
+fault shown by a failing case, with the fix and the test or run that covers
+it. The last two rows were examined and are not faults.
 
 .. list-table::
    :header-rows: 1
@@ -352,13 +353,18 @@ two rows were examined and are not faults.
        functional mode). Sign-off's worst path, ``u_spill.data_q[210]`` to
        ``u_spill.data_write_data[210]``, has both registers behind gate copies
        (``u_spill.u_input_gate.u_icg_copy_4`` and
-       ``u_spill.u_copy_gate.u_icg_copy_5`` on the tree database). The margin
-       stage repairs hold with ``scan_en`` free, which times the scan inputs
-       and the gated registers together, and its shift-mode report holds the
-       scan flops' SE pins at 1 in place of the port.
-     - Scratch sessions on the floorplan and tree databases; the stage's
-       shift-mode figures against sign-off's are to come from its first run
-       on the kit-update level
+       ``u_spill.u_copy_gate.u_icg_copy_5`` on the tree database). Sign-off's
+       shift mode read the same SDC, so about 7,300 of the 8,245 register bits
+       and most scan hops were untimed there. The flow's hold repair, with
+       ``scan_en`` held low, timed each scan hop through the kit's
+       unconditioned SI hold check, but not through its checks conditioned
+       on SE. The shift-mode SDC now holds the scan flops' SE pins at 1 and
+       leaves the port and the gates' SE pins free, and the clock tree, global
+       route and timing repair stages repair hold with ``scan_en`` free.
+     - Scratch sessions on the floorplan and tree databases (the fault). The
+       early sign-off on the placed database of run full-5 passes with the new
+       SDC; sign-off's shift mode on the new layout is given in run full-5's
+       record
    * - 29
      - Both post-route stages route every signal net again from its global
        route (72,997 nets in the kit ECO), which no hand-off expects of a
@@ -426,7 +432,7 @@ two rows were examined and are not faults.
        whole die in about 23 minutes at 33 GB.
      - High
      - At the kit-update level the stage routes every signal net from its
-       guides (``MARGIN_ROUTE = guides`` in ``flow/eco.mk``), as the kit ECO's
+       guides (``MARGIN_ROUTE = guides`` in ``flow/eco.mk`` at commit ac3f236), as the kit ECO's
        own route did to zero markers, with guards of 7 ps of setup and 5 ps of
        hold, because every wire then moves. The route of the chosen nets
        alone stays the stage's default. Its cause is not found: the count of
@@ -438,7 +444,7 @@ two rows were examined and are not faults.
      - After the route from the guides (run margin-eco-2), the margin stage's
        own figures, with both corners in one session and ``scan_en`` free,
        read hold of -6.4 ps at SS and -7.5 ps at FF (20 endpoints under
-       10 ps), while ``flow/scripts/mode_timing.tcl`` on the same database,
+       10 ps), while ``eco/margin/mode_timing.tcl`` on the same database,
        one mode and corner a session, read +32.0 ps and +13.9 ps in both
        modes. The kit's notes warn that a session with several corners mixes
        their delays.
@@ -446,6 +452,20 @@ two rows were examined and are not faults.
      - Not fixed yet. The stage's round figures should come from one-corner
        sessions, as its final mode reports do.
      - Run margin-eco-2 (scratch one-corner sessions on its routed round)
+   * - 34
+     - Thread 0 commits its only line X and the L2 holds the drain. In the
+       cycle after the hold, the L2 spills another line of thread 0, which the
+       block drops as a protocol error. Snoops of X taken from that spill's
+       P2 until the L2 takes X answer 2'b00, although X is present.
+     - High
+     - The drain arms the signature wipe on the bank flops' data while the
+       commit's last line waits, and the bank's clock gate also opened for
+       every spill of the thread in P2, so the dropped spill cleared the
+       signature early. The gate now opens for a spill only while no wipe is
+       armed (commit c45b927), and the assertion ``wipe_only_at_clear``
+       checks the open gate against the clear.
+     - Bench case ``respill_while_last_line_held`` (fails on the RTL before
+       the fix with "false clear", passes after it)
    * - N1
      - The snoop budget leaves 376 ps inside the block, which seemed to leave
        no room for about 300 ps of clock insertion at the output flops.

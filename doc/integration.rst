@@ -175,6 +175,13 @@ setup and 8 ps for hold on every clock, and OCV derates are 5% on the cells and
 both ``clk`` and ``aclk``, with ``scan_en`` held high. In functional mode
 ``scan_en`` is held low.
 
+The shift-mode SDC (``flow/constraints/tmob_shift.sdc``) sets the constant on
+the scan flops' SE pins, not on the ``scan_en`` port. ``scan_en`` also drives
+the SE pin of every clock gate, and OpenSTA passes no clock edge through a gate
+whose SE pin is held at 1. A top that sets ``scan_en`` to 1 at the block's port
+would leave every register behind a gate untimed in shift, so it should hold
+the block's scan flops' SE pins instead, as this SDC does.
+
 Inside the block a chain of buffers at the ``aclk`` root brings its mean
 arrival onto that of ``clk``. The clock reports of the signed-off runs
 (``build/tmob/reports/6_final_clock.rpt`` of route-timing-4 for ``tmob``, and

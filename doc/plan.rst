@@ -89,6 +89,14 @@ thread's last line has been drained, or when it aborts or fails its commit.
 The signature therefore never misses a line that the thread holds, and it only
 costs us false hits.
 
+Each bank sits behind its own clock gate. To keep the L2's drain ready off the
+bank flops' data, the drain arms a wipe on that data while the commit's last
+line waits at the port, ahead of the clear itself. A bank's gate opens for a
+spill of its thread only while no wipe is armed, so the wipe takes effect in
+the cycle of the clear and never earlier. Without that, a spill dropped as a
+protocol error while the last line waits would open the gate and clear the
+signature before the L2 takes the line.
+
 ``SIG_BITS`` is planned at 1,024 per thread, and 512 to 1,536 in steps of 256
 are accepted. The size changes the false-conflict rate, never throughput,
 because a snoop never stalls a spill or the drain. Each step of 256 bits adds
@@ -704,6 +712,14 @@ and seed registers.
 Flops behind a gate need no hold multiplexer. The SRAM enables are forced off
 while ``scan_en`` is high, so shift never writes a macro.
 
+The shift-mode SDC holds the scan flops' SE pins at 1 rather than the
+``scan_en`` port. OpenSTA passes no clock edge through a gate whose SE pin is
+held at 1, so a constant on the port would leave every register behind a gate,
+and every scan hop into or out of one, untimed. Every flow stage that repairs
+hold does so with ``scan_en`` free. With ``scan_en`` low the kit's
+unconditioned SI hold check still times each scan hop, but its checks
+conditioned on SE and the paths from ``scan_en`` are off.
+
 Power and IR drop
 -----------------
 
@@ -823,22 +839,18 @@ every input port with the views' ideal input edges, by a small ECO on its routed
 database. The frozen block stays as released.
 
 1. A stage after the flavour-swap stage, ``<stage>_margin``
-   (``flow/scripts/margin_eco.tcl``, ``make margin-eco``), reads that stage's
-   database with the timing repair stage's extraction, which the swaps leave
-   valid. Only the kit-update level runs it; its final stage reads the margin
-   stage's database (``FINAL_INPUT`` in ``flow/eco.mk``).
+   (``eco/margin/margin_eco.tcl``), reads that stage's database with the
+   timing repair stage's extraction, which the swaps leave valid. It is not
+   part of the current build of either level. It runs at commit ac3f236, where
+   ``make eco`` builds it at the kit-update level and the final stage reads its
+   database.
 2. Setup is read with ``scan_en`` at 0, as the functional mode holds it. Each
    endpoint under 13 ps (the target and a 3 ps guard) gets a faster flavour on
    the cells of its worst path first, which keeps every wire, then a larger
    cell of the same function and flavour. SRAM read paths keep design review
    10's 80 ps in the same way.
-3. Hold is read with ``scan_en`` free. OpenSTA passes no clock edge through a
-   clock gate whose SE pin is held at 1, so with the shift mode's case analysis
-   every register behind one of the 163 clock gates is untimed, which is why a
-   shift-mode read of run route-timing-4 found +11.2 ps where sign-off read
-   +4.2 ps on ``u_spill.data_q[210]`` to ``u_spill.data_write_data[210]``, both
-   behind gate copies. With ``scan_en`` free, the scan inputs' checks and the
-   gated registers are timed together. Each endpoint under 13 ps at SS or FF
+3. Hold is read with ``scan_en`` free, which times the scan inputs' checks
+   and the gated registers together. Each endpoint under 13 ps at SS or FF
    gets delay cells (the RVT ``BUFx2``) in front of its pin, up to four, each
    kept only if the pin keeps its setup. A new cell changes the pins of the
    net in front of it, and the timer then drops that net's extraction and its
@@ -878,6 +890,10 @@ The RTL is frozen at commit 065e1ed (``SIG_BITS`` 768). From here on an RTL
 change needs a reason from a report, a review or a failing test. The kit
 update (see Kit update) is taken by ECO without any RTL change.
 
+Both levels are built from the RTL at commit c45b927, the frozen RTL with the
+two changes below. ``tmob`` is laid out from it, and ``tmob_eco`` is the kit
+update's ECO on ``tmob``'s final database, so it carries the same RTL.
+
 The frozen netlist gives this outline, from the run full-1:
 
 .. list-table::
@@ -902,10 +918,15 @@ The frozen netlist gives this outline, from the run full-1:
 The die width is now fixed in ``floorplan.tcl`` at the frozen 164.490 um, so a
 later netlist keeps this outline and shows its own utilization instead.
 
-One RTL change has been made since the freeze. Sign-off's ``rtl`` check in run
+Two RTL changes have been made since the freeze. Sign-off's ``rtl`` check in run
 full-2 failed 96 registers because synthesis had stored the six 32-bit error
 counters, an unpacked array, as three 64-bit words under other names. Commit
 a91ff3a declares the array packed, which keeps one register per counter bit
 under its RTL name and changes no function. Its netlist has 7,421 um² of cells
 after the scan swap, and 52.8% utilization after placement in the frozen
 outline (run place-3).
+
+Commit c45b927 keeps a signature bank's clock gate shut for a spill while the
+bank's wipe is armed (see Signatures). The locked bench's case
+``respill_while_last_line_held`` failed on the RTL before it with a false
+clear, and passes on it.

@@ -149,6 +149,13 @@ on it.
 Open
 ----
 
+- Release 1.0's RTL, a91ff3a, answers a snoop of a commit's last line 2'b00
+  while the line still waits on the drain port, if a spill of the committing
+  thread is dropped as a protocol error meanwhile (design review 34). Its
+  shift-mode constraints held ``scan_en`` at 1, which left every register
+  behind a clock gate untimed in shift (design review 28). RTL c45b927 and the
+  current shift-mode SDC mend both, and both levels are being laid out again
+  from them (run full-5); that layout is not signed off yet.
 - Thin margins. ``tmob``: setup +2.8 ps, hold +4.2 ps at FF. ``tmob_eco``:
   setup +1.1 ps, hold +5.0 ps at FF, worst SRAM read 80.5 ps against 80.
   Both are signed off, but a change to the kit's models or to the top's
@@ -166,13 +173,14 @@ Open
   check of its own for a net with pins and no wires; sign-off's routing, lvs
   and parasitics checks found the one such fault (run kit-eco-3).
 
-Release 1.1 (in progress)
-=========================
+Release 1.1 (deferred)
+======================
 
 Release 1.1 is to hand off the kit-update level with margin for a top that
-reads the block flat, closed by a small ECO on its routed database. The frozen
-block ``tmob`` stays as released in 1.0. Nothing of release 1.1 is signed off
-yet.
+reads the block flat, closed by a small ECO on its routed database. It is
+deferred behind the new layout of both levels from RTL c45b927. Its margin ECO
+stage is not part of the build; it is kept in ``eco/margin/`` and runs at
+commit ac3f236. Nothing of release 1.1 is signed off.
 
 Targets, at ``tmob_eco``
 ------------------------
@@ -196,16 +204,17 @@ ps on ``scan_in[15]`` at SS, so target 3 has no full figure for it.
 What changed so far
 -------------------
 
-- The margin ECO stage (``flow/scripts/margin_eco.tcl``, block plan section
-  "Margin ECO (release 1.1)") runs after the kit-update level's flavour-swap
-  stage, and that level's final stage reads its database. Its steps, guards
-  and fallback are in the block plan; ``flow/scripts/mode_timing.tcl`` times
-  one mode at one corner in a session of its own for it.
+- The margin ECO stage (``eco/margin/margin_eco.tcl``, block plan section
+  "Margin ECO (release 1.1)") ran after the kit-update level's flavour-swap
+  stage at commit ac3f236. Its steps, guards and fallback are in the block
+  plan; ``eco/margin/mode_timing.tcl`` times one mode at one corner in a
+  session of its own for it.
 - The views write every input port's worst hold with ideal edges
   (``views/tmob_CORNER.ports.rpt``), and ``make signoff-eco`` runs
   ``make eco-views`` and the port check with its other own checks.
 - The cause of the shift-mode reading of run route-timing-4 (+11.2 ps against
-  sign-off's +4.2 ps) is found: design review 28.
+  sign-off's +4.2 ps) is found and mended in the shift-mode SDC: design
+  review 28.
 
 Runs so far
 -----------
@@ -242,9 +251,9 @@ modes. The stage's own two-corner figures read -7.5 ps of hold at FF (design
 review 33), and its second round crashed in the timer, so no final database
 was written.
 
-Still to come: a round that meets the setup target, ``make signoff`` with
-``--record``, the views, the run record with the worst paths at each mode and
-corner, and the ``--release`` runs.
+Still to come, once the job resumes on the new layout: a round that meets the
+setup target, ``make signoff`` with ``--record``, the views, the run record
+with the worst paths at each mode and corner, and the ``--release`` runs.
 
 Weak points known so far
 ------------------------
@@ -264,7 +273,7 @@ Weak points known so far
   over the whole die in each pass (about 20 minutes on the kit-update level in
   run margin-eco-1), so a round costs about as much as a full route's first
   passes.
-- ``flow/scripts/margin_eco.tcl`` repeats procedures of
+- ``eco/margin/margin_eco.tcl`` repeats procedures of
   ``flow/scripts/flavour_swap.tcl`` and ``flow/scripts/timing_eco.tcl``
   (routing shapes and footprints, flavours, cell and net states, extraction in
   a session of its own). They stay apart because an edit of either older
