@@ -81,7 +81,9 @@ $(eval $(call openroad_stage,$(SWAP_STAGE),flavour_swap.tcl,$(TMOB_BUILD)/$(ECO_
 flavour-swap: $(TMOB_BUILD)/$(SWAP_STAGE).odb
 
 # Final database, parasitics and reports
-export FINAL_INPUT ?= $(TMOB_BUILD)/$(SWAP_STAGE).odb
+# Assigned rather than defaulted, since the kit-update level's sub-make inherits the exported
+# value of the frozen level.
+export FINAL_INPUT := $(TMOB_BUILD)/$(SWAP_STAGE).odb
 $(eval $(call openroad_stage,6_final,final.tcl,$(FINAL_INPUT) $(KIT_RCX_RULES) $(TMOB_FUNC_SDC) \
   $(TIMING_SUMMARY) $(ENDPOINT_SLACKS) $(TMOB_CLOCK_REPORT),))
 
