@@ -353,9 +353,11 @@ it. The last two rows were examined and are not faults.
        functional mode). Sign-off's worst path, ``u_spill.data_q[210]`` to
        ``u_spill.data_write_data[210]``, has both registers behind gate copies
        (``u_spill.u_input_gate.u_icg_copy_4`` and
-       ``u_spill.u_copy_gate.u_icg_copy_5`` on the tree database). Sign-off's
-       shift mode read the same SDC, so about 7,300 of the 8,245 register bits
-       and most scan hops were untimed there. The flow's hold repair, with
+       ``u_spill.u_copy_gate.u_icg_copy_5`` on the tree database), and it read
+       the same hold in both modes, so sign-off appears to have timed gated
+       registers in its own way. Any other session that
+       reads the SDC as written, a top's included, leaves about 7,300 of the
+       8,245 register bits and most scan hops untimed. The flow's hold repair, with
        ``scan_en`` held low, timed each scan hop through the kit's
        unconditioned SI hold check, but not through its checks conditioned
        on SE. The shift-mode SDC now holds the scan flops' SE pins at 1 and

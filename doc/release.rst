@@ -152,10 +152,11 @@ Open
 - Release 1.0's RTL, a91ff3a, answers a snoop of a commit's last line 2'b00
   while the line still waits on the drain port, if a spill of the committing
   thread is dropped as a protocol error meanwhile (design review 34). Its
-  shift-mode constraints held ``scan_en`` at 1, which left every register
-  behind a clock gate untimed in shift (design review 28). RTL c45b927 and the
-  current shift-mode SDC mend both, and both levels are being laid out again
-  from them (run full-5); that layout is not signed off yet.
+  shift-mode constraints held ``scan_en`` at 1, under which OpenSTA passes no
+  clock through a clock gate, so a timing session that reads them leaves every
+  register behind a gate untimed in shift (design review 28). RTL c45b927 and the
+  current shift-mode SDC mend both. ``tmob`` laid out again from them is
+  signed off (run full-5); the kit-update ECO on it is not yet.
 - Thin margins. ``tmob``: setup +2.8 ps, hold +4.2 ps at FF. ``tmob_eco``:
   setup +1.1 ps, hold +5.0 ps at FF, worst SRAM read 80.5 ps against 80.
   Both are signed off, but a change to the kit's models or to the top's

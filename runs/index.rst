@@ -249,3 +249,13 @@ that figure.
      - 0 (router)
      - -
      - margin-eco-2.rst
+   * - full-5
+     - c45b927
+     - the frozen block laid out again from synthesis with the signature mend and the shift-mode constraints; timing repair stage, two flavour swaps, final; SIGNOFF PASS
+     - +8.0
+     - 0
+     - +5.6
+     - 0
+     - 0 (router)
+     - 8,437
+     - full-5.rst

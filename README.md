@@ -8,7 +8,7 @@ commit drain with SEC-DED correction and a one-cycle abort. It is one flat block
 on ASAP7 at 850 MHz, built with OpenROAD-flow-scripts for synthesis and our own
 Tcl stages after it.
 
-<img src="runs/route-timing-4/final.png" width="220" alt="routed TMOB, run route-timing-4">
+<img src="runs/full-5/final.png" width="220" alt="routed TMOB, run full-5">
 <img src="runs/kit-eco-4/final.png" width="220" alt="the kit-update ECO, run kit-eco-4">
 
 The RTL is frozen at commit 065e1ed, with two later changes given in the block
@@ -19,19 +19,25 @@ c45b927: `tmob` is laid out from it, and `tmob_eco` is the kit update's ECO on
 `tmob`'s final database. The die is 164.490 x 263.184 um (1.6:1, long side
 west), sized for 52% utilization by the frozen netlist and fixed since.
 
-**Neither level is signed off at the current RTL.** The signed-off databases of
-release 1.0 (commit 70cabcf; runs route-timing-4, rebuild-1 and kit-eco-4) were
-built from RTL a91ff3a. That RTL answers a snoop of a commit's last line 2'b00
-while the line still waits on the drain port, when a spill of the committing
-thread is dropped as a protocol error meanwhile (design review 34). Their
-shift-mode constraints held `scan_en` at 1, which left every register behind a
-clock gate untimed in shift (design review 28). The shift-mode SDC now holds the
-scan flops' SE pins at 1 and gives each clock port its own scan clock, and the
-flow repairs hold with `scan_en` free. Run full-5 lays out `tmob` again from RTL
-c45b927 with these constraints, and `tmob_eco` follows on its final database.
-Run full-5 routes `tmob` to zero markers with the timing repair stage's route
-still to come, at flow commit 97422ec; its sign-off and the kit-update ECO on
-its final database have not run yet.
+The signed-off databases of release 1.0 (commit 70cabcf; runs route-timing-4,
+rebuild-1 and kit-eco-4) were built from RTL a91ff3a. That RTL answers a snoop
+of a commit's last line 2'b00 while the line still waits on the drain port, when
+a spill of the committing thread is dropped as a protocol error meanwhile
+(design review 34). Their shift-mode constraints held `scan_en` at 1, and
+OpenSTA passes no clock through a clock gate whose SE pin is held at 1, so a
+timing session that reads them leaves every register behind a gate untimed in
+shift (design review 28). The shift-mode SDC now holds the scan flops' SE pins
+at 1 and gives each clock port its own scan clock, and the flow repairs hold
+with `scan_en` free. Run full-5 lays out `tmob` again from RTL c45b927 with
+these constraints, and `tmob_eco` follows on its final database.
+
+**`tmob` is signed off at RTL c45b927.** Run full-5 (`make final` from an empty
+build folder, flow commit 97422ec) routed it to zero markers, and
+`make signoff-tmob SIGNOFF_FLAGS=--record` on it printed SIGNOFF PASS with 28
+checks passing and our own four checks passing: setup +8.0 ps at SS, hold +5.6
+ps at FF in both modes, with every register and scan hop timed in shift mode.
+The kit-update ECO on its final database (run kit-eco-5) has not finished, so
+`tmob_eco` is not signed off at RTL c45b927.
 
 **Release 1.1 is deferred.** It would raise the kit-update level's margins to
 10 ps of setup and hold for a top that reads the block flat. Its margin ECO
@@ -41,31 +47,32 @@ ac3f236, where `make eco` builds the stage after the kit ECO's flavour-swap
 stage (runs margin-eco-1 and margin-eco-2). Its best routed round read setup
 +3.3 ps at SS on the old layout, and `signoff/pending` keeps the two goals.
 
-Open: sign-off of both levels at RTL c45b927, release 1.1, and the limits of
+Open: sign-off of `tmob_eco` at RTL c45b927, release 1.1, and the limits of
 the kit's checks listed under Targets; `doc/release.rst` lists them.
 
 ## Targets
 
-Release 1.0's figures, measured by `signoff run` in run route-timing-4 on RTL
-a91ff3a (flow commit f1cab42) unless the row says otherwise.
+`tmob` as laid out from RTL c45b927 (run full-5, flow commit 97422ec), against
+release 1.0's database on RTL a91ff3a (run route-timing-4, flow commit f1cab42).
+Figures are sign-off's (`make signoff-tmob`) unless the row says otherwise.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | full-5 | Release 1.0 |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +2.8 ps, extracted, both modes | route-timing-4 |
-| Hold at SS and FF | >= 0 | +15.2 ps at SS, +4.2 ps at FF, both modes | route-timing-4 |
-| SLVT share of cells | <= 28% | 8.4% (our own check) | route-timing-4 |
-| Snoop response after acceptance | <= 6 cycles | 5 (`bench_snoop_latency`) | route-timing-4 |
-| Spill acceptance interval | one spill every second cycle | 2 (`bench_spill_interval`) | route-timing-4 |
-| Full 512-line commit drain | <= 530 cycles | 519 (`bench_drain_cycles`) | route-timing-4 |
-| Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order` passes in every bench run; model rule 2 | route-timing-4, model |
-| Static IR drop per rail | <= 3% | 1.95% (13.6 mV) at the workload's 190.8 mW, every SRAM active (estimate, typical-only SRAM model) | route-timing-4 |
-| Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um (43,291 um2), 52.8% after placement, 55.1% final | route-timing-4 |
-| Size | about 49,000 cells | 51,622 cells synthesized; 62,438 final | rebuild-1, route-timing-4 |
-| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 101.2 ps after extraction (flow report, typical-only SRAM model) | route-timing-4 |
-| Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | route-timing-4 |
-| Clock pin slew at typical | <= 60 ps (sign-off) | 48.3 ps at TT, no register clock pin over | route-timing-4 |
-| Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 312.6 ps against 320 ps at SS | route-timing-4 |
-| ECO at raised wire capacitance, no banned cell | all targets | SIGNOFF PASS: setup +1.1 ps at SS, hold +17.3 ps at SS and +5.0 ps at FF, worst slew 313.1 ps of 320, clock pin slew 48.8 ps at TT, IR drop 1.95%, no banned instance, equivalence to the frozen netlist proved, SRAM read 80.5 ps (flow report); 16,870 cells added, 8,376 removed, 228 resized, 22 moved, 51,134 nets rerouted (sign-off's count) | kit-eco-4 |
+| Setup at SS, 0.63 V, 100 C, OCV, 850 MHz | WNS >= 0 | +8.0 ps, extracted, both modes | +2.8 ps |
+| Hold at SS and FF | >= 0 | +11.4 ps at SS, +5.6 ps at FF, both modes, every register timed in shift | +15.2 ps at SS, +4.2 ps at FF |
+| SLVT share of cells | <= 28% | 8.5% (our own check) | 8.4% |
+| Snoop response after acceptance | <= 6 cycles | 5 (`bench_snoop_latency`) | 5 |
+| Spill acceptance interval | one spill every second cycle | 2 (`bench_spill_interval`) | 2 |
+| Full 512-line commit drain | <= 530 cycles | 519 (`bench_drain_cycles`) | 519 |
+| Snoop hit and drain advance on one line | ordered in one cycle | bench assertion `snoop_drain_order` passes in every bench run; model rule 2 | the same |
+| Static IR drop per rail | <= 3% | 1.94% on VSS (13.6 mV), 1.79% on VDD, at the workload's 191.2 mW, every SRAM active (estimate, typical-only SRAM model) | 1.95% at 190.8 mW |
+| Outline | 1.6:1, long side west, 52% | die 164.490 x 263.184 um (43,291 um2), 52.6% after placement, 54.9% final (flow reports) | 52.8%, 55.1% |
+| Size | about 49,000 cells | 52,558 cells synthesized; 61,960 final | 51,600; 62,438 |
+| SRAM read paths (design review 10) | >= 80 ps setup slack at SS | 141.3 ps after extraction (flow report, typical-only SRAM model) | 101.2 ps |
+| Routing | no overflow, no violation | no global-route overflow, no router marker, sign-off routing passes | the same |
+| Clock pin slew at typical | <= 60 ps (sign-off) | 50.5 ps at TT, no register clock pin over | 48.3 ps |
+| Slew, capacitance and fanout | Liberty's limits | no pin over; worst slew 319.2 ps against 320 ps at SS | 312.6 ps |
+| ECO at raised wire capacitance, no banned cell | all targets | the kit-update ECO on full-5 (run kit-eco-5) has not finished | SIGNOFF PASS (kit-eco-4): setup +1.1 ps at SS, hold +17.3 ps at SS and +5.0 ps at FF, worst slew 313.1 ps of 320, clock pin slew 48.8 ps at TT, IR drop 1.95%, no banned instance, equivalence to the frozen netlist proved, SRAM read 80.5 ps (flow report); 16,870 cells added, 8,376 removed, 228 resized, 22 moved, 51,134 nets rerouted (sign-off's count) |
 
 Release 1.1 targets, at `tmob_eco`, on the extraction with the updated rules
 and the updated Liberty, both modes:
