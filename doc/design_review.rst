@@ -363,10 +363,11 @@ it. The last two rows were examined and are not faults.
        on SE. The shift-mode SDC now holds the scan flops' SE pins at 1 and
        leaves the port and the gates' SE pins free, and the clock tree, global
        route and timing repair stages repair hold with ``scan_en`` free.
-     - Scratch sessions on the floorplan and tree databases (the fault). The
-       early sign-off on the placed database of run full-5 passes with the new
-       SDC; sign-off's shift mode on the new layout is given in run full-5's
-       record
+     - Scratch sessions on the floorplan and tree databases (the fault).
+       Sign-off's shift mode on the new layout (runs full-5 and kit-eco-5)
+       reads the same worst hold as the functional mode, +5.6 and +6.5 ps at
+       FF on a scan hop between gated registers, and its report times hops
+       through the AXI capture gate
    * - 29
      - Both post-route stages route every signal net again from its global
        route (72,997 nets in the kit ECO), which no hand-off expects of a

@@ -183,12 +183,12 @@ would leave every register behind a gate untimed in shift, so it should hold
 the block's scan flops' SE pins instead, as this SDC does.
 
 Inside the block a chain of buffers at the ``aclk`` root brings its mean
-arrival onto that of ``clk``. The clock reports of the signed-off runs
-(``build/tmob/reports/6_final_clock.rpt`` of route-timing-4 for ``tmob``, and
-``build/tmob_eco/reports/6_final_clock.rpt`` of kit-eco-4 for ``tmob_eco``)
+arrival onto that of ``clk``. The clock reports of the final stages
+(``build/tmob/reports/6_final_clock.rpt`` of full-5 for ``tmob``, and
+``build/tmob_eco/reports/6_final_clock.rpt`` of kit-eco-5 for ``tmob_eco``)
 give the latency and skew at the registers. The ECO leaves the tree as it is;
 its wires on M2 to M5 carry the update's 10% more capacitance, which adds about
-9 ps of insertion at SS.
+12 ps of insertion at SS.
 
 .. list-table::
    :header-rows: 1
@@ -200,25 +200,25 @@ its wires on M2 to M5 carry the update's 10% more capacitance, which adds about
      - ``tmob_eco`` SS
      - ``tmob_eco`` FF
    * - clk mean insertion
-     - 388.2
-     - 227.7
-     - 397.5
-     - 232.9
+     - 409.3
+     - 238.7
+     - 420.9
+     - 245.6
    * - clk skew
-     - 71.1
-     - 51.2
-     - 75.7
-     - 55.2
+     - 70.8
+     - 47.0
+     - 73.7
+     - 48.9
    * - clk port registers off their mean
-     - 21.8
-     - 15.5
-     - 20.7
-     - 15.4
+     - 28.6
+     - 18.4
+     - 30.6
+     - 20.8
    * - aclk mean against clk mean
-     - +0.6
-     - -8.6
-     - -7.1
-     - -13.1
+     - +9.1
+     - -2.8
+     - -0.6
+     - -8.8
 
 The Liberty views are written with propagated clocks on the extracted tree, so
 their arcs count from the ``clk`` and ``aclk`` pins and include this insertion.
@@ -351,21 +351,21 @@ takes the power of the testbench's workload run, again with every SRAM active.
      - Worst drop
      - Run
    * - Sign-off ``ir``
-     - 190.8
-     - 1.95% (13.6 mV)
-     - route-timing-4
+     - 191.2
+     - 1.94% (13.6 mV) on VSS, 1.79% on VDD
+     - full-5
    * - Flow, final stage
-     - 179
-     - 3.31% on VDD, 3.06% on VSS (20.9 and 19.3 mV of 0.63 V)
-     - route-timing-4
+     - 
+     - 4.03% on VDD, 3.26% on VSS (25.4 and 20.5 mV of 0.63 V)
+     - full-5
    * - Sign-off ``ir``, kit-update ECO
-     - 191.8
-     - 1.95% (13.7 mV) on VSS, 1.80% on VDD
-     - kit-eco-4
+     - 192.0
+     - 1.95% (13.6 mV) on VSS, 1.80% on VDD
+     - kit-eco-5
    * - Flow, final stage, kit-update ECO
      - 
-     - 3.47% on VDD, 3.21% on VSS (21.8 and 20.2 mV of 0.63 V)
-     - kit-eco-4
+     - 4.08% on VDD, 3.37% on VSS (25.7 and 21.2 mV of 0.63 V)
+     - kit-eco-5
 
 The sign-off figure is an estimate, since the SRAMs have only a typical
 model. In a hierarchy the drops of the levels add. The 3% counts from this block's M9
@@ -375,41 +375,43 @@ budget on top.
 Open misses
 -----------
 
-``tmob`` is signed off (run route-timing-4, SIGNOFF PASS) and has no row in
+``tmob`` is signed off (run full-5, SIGNOFF PASS) and has no row in
 ``signoff/pending``, so the frozen block's views carry no listed miss. Its
-thinnest margins are setup at SS (+2.8 ps), hold at FF (+4.2 ps) and data slew
-at SS (312.6 ps against 320 ps).
+thinnest margins are setup at SS (+8.0 ps), hold at FF (+5.6 ps) and data slew
+at SS (319.2 ps against 320 ps).
 
-The kit-update ECO (``tmob_eco``, run kit-eco-4) is signed off (SIGNOFF PASS)
-and has no row in ``signoff/pending`` either. Its margins are thinner than the
-frozen block's: setup +1.1 ps at SS, hold +5.0 ps at FF and data slew 313.1 ps
-against 320 ps at SS, and its worst SRAM read has 80.5 ps of setup slack
-against design review 10's 80 ps (flow report, typical-only SRAM model). A top
-that moves from the frozen block's views to the ECO's must expect its clock
-insertion to grow by about 9 ps at SS (table under Clocks); the pins, the
-outline and the function are the same.
+The kit-update ECO (``tmob_eco``, run kit-eco-5) meets every release 1.0
+target. Sign-off reads SIGNOFF OPEN on release 1.1's goals alone (setup +2.1 ps
+at SS, hold +6.5 ps at FF against 10 ps), which stand in ``signoff/pending``.
+Its data slew reaches 317.6 ps against 320 ps at SS, and its worst SRAM read
+has 84.8 ps of setup slack against design review 10's 80 ps (flow report,
+typical-only SRAM model). A top that moves from the frozen block's views to
+the ECO's must expect its clock insertion to grow by about 12 ps at SS (table
+under Clocks); the pins, the outline and the function are the same.
 
-The frozen block's Liberty views' own path reports (``tmob_slow.paths.rpt``)
-show the worst hold at SS as -10.7 ps, from ``scan_in[15]`` to the scan input
-of ``u_axi_regs.axi_rdata[2]``; the ECO's views (``make eco-views``, run
-kit-eco-4) show the same path at +0.2 ps. That session drives the ports with ideal edges,
-since the views are written without the driving cell; sign-off, with the
-``BUFx4_ASAP7_75t_R`` driver, finds no hold miss at SS (worst +15.2 ps on
-``tmob`` and +17.3 ps on ``tmob_eco``, on other paths). The view carries the input's
-hold check, so the top's own driver and wire delay on ``scan_in[15]`` must cover
-it.
+Each view set lists every input port's worst hold with ideal input edges
+(``views/tmob_slow.ports.rpt`` and ``views/tmob_fast.ports.rpt``, written by
+``flow/scripts/views.tcl``), so that the top knows, port by port, what its
+driver and wire must bring where a figure is negative. The views are written
+without the ports' driving cell, and sign-off, with the ``BUFx4_ASAP7_75t_R``
+driver, finds no hold miss at any port. With ideal edges the worst ports are:
 
-From release 1.1 on, each view set also lists every input port's worst hold
-with ideal input edges (``views/tmob_slow.ports.rpt`` and
-``views/tmob_fast.ports.rpt``, written by ``flow/scripts/views.tcl``), so that
-the top knows, port by port, what its driver and wire must bring where a figure
-is negative. Release 1.1 holds the ECO's figures to 0 ps or more (README,
-Release 1.1 targets); it has no final database yet, so no such report of
-either level is recorded. On the margin ECO's first routed round (run
-margin-eco-2, not signed off) the stage's view sessions read the worst ports as
-``l2_drain_ready`` +21.0 ps at SS and ``axi_wdata[7]`` +5.4 ps at FF. The margin ECO's own view-mode sessions on release
-1.0's ECO database (run margin-eco-1, ahead of its edits) read the worst
-ports as ``scan_in[15]`` +0.2 ps and ``l2_drain_ready`` +21.8 ps at SS, and
-``axi_wdata[7]`` +5.6 ps and ``axi_wdata[29]`` +5.9 ps at FF: against release
-1.0's ECO views, a top that drives ``scan_in[15]`` with a near-ideal edge keeps
-only 0.2 ps of hold there, and its driver and wire delay are all the margin.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports under 0 ps
+     - Worst at SS
+     - Worst at FF
+   * - ``tmob`` (full-5)
+     - 6 at SS, 13 at FF
+     - -13.3 ps, ``l2_spill_ecc[13]``
+     - -4.4 ps, ``l2_spill_ecc[13]``
+   * - ``tmob_eco`` (kit-eco-5)
+     - 5 at SS, 35 at FF
+     - -9.3 ps, ``l2_spill_ecc[13]``
+     - -4.6 ps, ``l2_spill_data[226]``
+
+Release 1.1, which is deferred, holds the ECO's figures to 0 ps or more
+(``make eco-port-hold``, listed in ``signoff/pending``). Until then the top's
+own driver and wire delay on these ports must cover what the table shows.

@@ -156,7 +156,10 @@ Open
   clock through a clock gate, so a timing session that reads them leaves every
   register behind a gate untimed in shift (design review 28). RTL c45b927 and the
   current shift-mode SDC mend both. ``tmob`` laid out again from them is
-  signed off (run full-5); the kit-update ECO on it is not yet.
+  signed off (run full-5, SIGNOFF PASS). The kit-update ECO on it (run
+  kit-eco-5) meets every release 1.0 target, and sign-off reads SIGNOFF OPEN
+  on release 1.1's goals alone. No release has been cut from these databases
+  yet, so the ``--release`` runs have not been made on them.
 - Thin margins. ``tmob``: setup +2.8 ps, hold +4.2 ps at FF. ``tmob_eco``:
   setup +1.1 ps, hold +5.0 ps at FF, worst SRAM read 80.5 ps against 80.
   Both are signed off, but a change to the kit's models or to the top's

@@ -259,3 +259,13 @@ that figure.
      - 0 (router)
      - 8,437
      - full-5.rst
+   * - kit-eco-5
+     - c45b927
+     - the kit-update ECO on full-5: swap, repair, route of every net, 8 flavour swaps, final; SIGNOFF OPEN only on release 1.1's goals, every release 1.0 target met
+     - +2.1
+     - 0
+     - +6.5
+     - 0
+     - 0 (router)
+     - 8,928
+     - kit-eco-5.rst

@@ -17,15 +17,15 @@ tmob,wire_length_um,629095
 tmob_eco,bench_drain_cycles,519
 tmob_eco,bench_snoop_latency,5
 tmob_eco,bench_spill_interval,2
-tmob_eco,cell_area_um2,9084.67
+tmob_eco,cell_area_um2,8928.03
 tmob_eco,core_area_um2,41428
 tmob_eco,die_area_um2,43291.1
 tmob_eco,excepted_endpoints,0
 tmob_eco,exceptions,2
-tmob_eco,hold_slack_ns,0.005036
+tmob_eco,hold_slack_ns,0.006528
 tmob_eco,period_ns,1.176
-tmob_eco,power_mw,191.764
-tmob_eco,setup_slack_ns,0.001097
-tmob_eco,synth_cells,95200
-tmob_eco,timed_endpoints,38136
-tmob_eco,wire_length_um,655776
+tmob_eco,power_mw,192.024
+tmob_eco,setup_slack_ns,0.002099
+tmob_eco,synth_cells,91037
+tmob_eco,timed_endpoints,38555
+tmob_eco,wire_length_um,634854
