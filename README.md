@@ -37,8 +37,8 @@ build folder, flow commit 97422ec) routed it to zero markers, and
 checks passing and our own four checks passing: setup +8.0 ps at SS, hold +5.6
 ps at FF in both modes, with every register and scan hop timed in shift mode.
 
-**`tmob_eco` meets every release 1.0 target at RTL c45b927, and waits only on
-release 1.1's deferred goals.** Run kit-eco-5 (`make eco`, flow commit 1364a30)
+**`tmob_eco` is not signed off: at RTL c45b927 it meets every release 1.0
+target and misses only release 1.1's deferred goals.** Run kit-eco-5 (`make eco`, flow commit 1364a30)
 replaced 7,667 banned instances on full-5's final database, routed every net
 again to zero markers and closed setup with eight flavour swaps.
 `make signoff-eco SIGNOFF_FLAGS=--record` printed SIGNOFF OPEN with 28 checks
