@@ -56,6 +56,9 @@ ac3f236, where `make eco` builds the stage after the kit ECO's flavour-swap
 stage (runs margin-eco-1 and margin-eco-2). Its best routed round read setup
 +3.3 ps at SS on the old layout, and `signoff/pending` keeps the two goals.
 
+Closed: the RTL (c45b927) with the bench, model and own checks, the floorplan,
+the flow to GDS at both levels, `tmob`'s sign-off (run full-5), every release
+1.0 target at `tmob_eco` (run kit-eco-5), and the frozen block's views.
 Open: release 1.1 (its goals and port check at `tmob_eco`), and the limits of
 the kit's checks listed under Targets; `doc/release.rst` lists them.
 
